@@ -16,7 +16,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place scan place_detail cts route finish gds check check_bad early function xcheck ci power_sources signoff clean FORCE
+.PHONY: all synth floorplan pdn place scan place_detail cts route finish gds check check_bad early function xcheck scan_shift scan_shift_bad ci power_sources signoff clean FORCE
 
 all: place_detail
 
@@ -131,12 +131,19 @@ check_bad: $(FLOW)/4_placed.odb
 early: $(FLOW)/4_placed.odb
 	signoff run signoff/hornbill_bma.toml --early $(FLOW)/4_placed.odb --out $(SIGNOFF_OUT)/hornbill_bma.early
 
-# bench, mutants and the four-state reset check on the RTL
+# bench, coverage and mutants on the RTL, and the four-state reset check
 function:
-	signoff run signoff/hornbill_bma.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/hornbill_bma.function
+	signoff run signoff/hornbill_bma.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/hornbill_bma.function
 
 xcheck:
 	XCHECK_DIR=build/xcheck scripts/xcheck.sh
+
+# scan shift through every chain of the final layout, and the same check on broken chains
+scan_shift: $(FLOW)/6_final.odb
+	SCAN_SHIFT_DIR=build/scan_shift CHAINS=$(FLOW)/4_scan_chains.txt scripts/scan_shift.sh $(FLOW)/6_final.odb
+
+scan_shift_bad: $(FLOW)/6_final.odb
+	CHAINS=$(FLOW)/4_scan_chains.txt tests/cases/scan_shift_bad.sh $(FLOW)/6_final.odb
 
 ci: function xcheck place_detail check check_bad early
 
@@ -153,6 +160,8 @@ signoff: $(FLOW)/6_final.gds
 	$(MAKE) check || status=1; \
 	$(MAKE) check_bad || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) scan_shift || status=1; \
+	$(MAKE) scan_shift_bad || status=1; \
 	exit $$status
 
 clean:
