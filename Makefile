@@ -16,7 +16,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place scan place_detail cts route finish gds check check_bad early function xcheck scan_shift scan_shift_bad ci power_sources signoff clean FORCE
+.PHONY: all synth floorplan pdn place scan place_detail cts route eco finish gds check check_bad early function xcheck scan_shift scan_shift_bad ci power_sources signoff clean FORCE
 
 all: place_detail
 
@@ -28,6 +28,7 @@ scan: $(FLOW)/4_scan.odb
 place_detail: $(FLOW)/4_placed.odb
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/6_route.odb
+eco: $(FLOW)/6_eco.odb
 finish: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -104,13 +105,23 @@ $(FLOW)/6_route.odb: $(FLOW)/6_route.inputs
 	cat $(REPORTS)/route_congestion.txt
 	grep -e '^antenna diodes' -e '^router violations' $(LOGS)/6_route.log
 
+# last timing repair on the routed database, with the parasitics that the sign-off command extracts from it
+$(FLOW)/6_eco.inputs: $(FLOW)/6_route.odb FORCE
+	scripts/inputs.sh $@ $(FLOW)/6_route.odb flow/eco.tcl $(TIMING)
+
+$(FLOW)/6_eco.odb: $(FLOW)/6_eco.inputs
+	signoff run signoff/hornbill_bma.toml -D flow=$(FLOW) -D stage=6_route --only parasitics --out $(FLOW)/eco_parasitics
+	scripts/stage.sh $(LOGS)/6_eco.log \
+	  env IN=$(FLOW)/6_route.odb OUT=$@ REPORTS=$(REPORTS) PARASITICS=$(FLOW)/eco_parasitics/parasitics $(OPENROAD) flow/eco.tcl
+	grep -e '^before:' -e '^eco:' -e '^router violations' $(LOGS)/6_eco.log
+
 # filler cells, then the GDS with the kit's cells and SRAMs merged in
-$(FLOW)/6_final.inputs: $(FLOW)/6_route.odb FORCE
-	scripts/inputs.sh $@ $(FLOW)/6_route.odb flow/finish.tcl
+$(FLOW)/6_final.inputs: $(FLOW)/6_eco.odb FORCE
+	scripts/inputs.sh $@ $(FLOW)/6_eco.odb flow/finish.tcl
 
 $(FLOW)/6_final.odb: $(FLOW)/6_final.inputs
 	scripts/stage.sh $(LOGS)/6_final.log \
-	  env IN=$(FLOW)/6_route.odb OUT=$@ $(OPENROAD) flow/finish.tcl
+	  env IN=$(FLOW)/6_eco.odb OUT=$@ $(OPENROAD) flow/finish.tcl
 
 $(FLOW)/6_final_gds.inputs: $(FLOW)/6_final.odb FORCE
 	scripts/inputs.sh $@ $(FLOW)/6_final.def scripts/stream_gds.py
@@ -129,11 +140,11 @@ check_bad: $(FLOW)/4_placed.odb
 	tests/cases/check_floorplan_bad.sh
 
 early: $(FLOW)/4_placed.odb
-	signoff run signoff/hornbill_bma.toml --early $(FLOW)/4_placed.odb --out $(SIGNOFF_OUT)/hornbill_bma.early
+	signoff run signoff/hornbill_bma.toml -D flow=$(FLOW) --early $(FLOW)/4_placed.odb --out $(SIGNOFF_OUT)/hornbill_bma.early
 
 # bench, coverage and mutants on the RTL, and the four-state reset check
 function:
-	signoff run signoff/hornbill_bma.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/hornbill_bma.function
+	signoff run signoff/hornbill_bma.toml -D flow=$(FLOW) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/hornbill_bma.function
 
 xcheck:
 	XCHECK_DIR=build/xcheck scripts/xcheck.sh
@@ -156,7 +167,7 @@ power_sources: $(FLOW)/3_pdn.odb
 # the others, but it fails the target.
 signoff: $(FLOW)/6_final.gds
 	status=0; \
-	signoff run signoff/hornbill_bma.toml --out $(SIGNOFF_OUT)/hornbill_bma || status=1; \
+	signoff run signoff/hornbill_bma.toml -D flow=$(FLOW) --out $(SIGNOFF_OUT)/hornbill_bma || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) check_bad || status=1; \
 	$(MAKE) xcheck || status=1; \

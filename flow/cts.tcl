@@ -310,20 +310,8 @@ set tree_cells [count_masters]
 
 # constraints again, so that the port budgets take a reference pin at the mean arrival
 set ::clock_tree_built 1
-sta::redirect_string_begin
-set failed [catch {read_sdc constraints/$mode.sdc} result]
-set messages [sta::redirect_string_end]
-puts -nonewline $messages
-if {$failed || [regexp {WARNING|ERROR} $messages]} {
-  error "constraints/$mode.sdc does not read cleanly after the tree: $result"
-}
-sta::redirect_string_begin
-check_setup -verbose
-set problems [sta::redirect_string_end]
-if {$problems ne ""} {
-  puts $problems
-  error "check_setup in mode $mode is not clean after the tree"
-}
+read_constraints $mode
+
 # the output loads are set again by the constraints, and are timed right only from fresh parasitics.
 # the estimate goes through placement first, because the incremental routes above leave nets marked
 # that repair_timing otherwise refuses (EST-0104).
@@ -331,24 +319,6 @@ estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 # timing repair
-# repair_design leaves nets under case analysis alone, and test_mode and scan_en are also left free for
-# hold repair, so that the shift paths are mended along with the functional ones. setup is repaired with
-# them held, since the functional budgets would otherwise apply to scan_en and to the reset pins' bypass.
-set test_pins {}
-foreach name {test_mode scan_en} {
-  set port_pin [get_ports $name]
-  lappend test_pins $port_pin [sta::pin_case_logic_value [sta::get_port_pin_error port $port_pin]]
-}
-proc hold_test_pins {held} {
-  foreach {port_pin value} $::test_pins {
-    if {$held} {
-      set_case_analysis $value $port_pin
-    } else {
-      unset_case_analysis $port_pin
-    }
-  }
-}
-
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -4,7 +4,8 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# ties of at most eight loads each, placed among their loads and inside their fence
+# ties of at most eight loads each, placed among their loads and inside their fence. a tie serves one strip
+# of ten rows only, so that none spans two macro edges
 set strip [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach {master_name port kind} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
   set master [[ord::get_db] findMaster $master_name]
@@ -17,7 +18,7 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
     if {$net ne "NULL"} {
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        dict lappend loads NULL [list [expr {[$box yMin] / $strip}] [$box xMin] [$box yMin] $bterm]
+        dict lappend loads [list NULL [expr {[$box yMin] / $strip}]] [list [expr {[$box yMin] / $strip}] [$box xMin] [$box yMin] $bterm]
         $bterm disconnect
       }
       foreach iterm [$net getITerms] {
@@ -25,7 +26,7 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
           continue
         }
         lassign [$iterm getAvgXY] found x y
-        dict lappend loads [[$iterm getInst] getGroup] [list [expr {$y / $strip}] $x $y $iterm]
+        dict lappend loads [list [[$iterm getInst] getGroup] [expr {$y / $strip}]] [list [expr {$y / $strip}] $x $y $iterm]
         $iterm disconnect
       }
       odb::dbNet_destroy $net
@@ -35,7 +36,8 @@ foreach {master_name port kind} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
 
   set count 0
   set total 0
-  dict for {group members} $loads {
+  dict for {key members} $loads {
+    set group [lindex $key 0]
     set members [lsort -integer -index 0 [lsort -integer -index 1 $members]]
     for {set first 0} {$first < [llength $members]} {incr first 8} {
       set chunk [lrange $members $first [expr {$first + 7}]]
@@ -89,19 +91,91 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# sram pin buffers
+# an sram pin on a net that also reaches more than 100 um away gets a buffer of its own beside the macro's
+# pin edge. placement estimates run such nets straight over the macro column, while on a global route they
+# detour around it, and about 250 table inputs then broke their 0.6 ns slew limit, which repair_design did
+# not see.
+set reach [expr {100 * $dbu}]
+set buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set box [$macro getBBox]
+  set edge_y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - 10 * $dbu : [$box yMax] + 10 * $dbu}]
+  set nets [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    dict lappend nets $net $iterm
+  }
+  dict for {net pins} $nets {
+    set others {}
+    set driven [[lindex $pins 0] isOutputSignal]
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $macro} {
+        lappend others $iterm
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {[llength $others] == 0 || $tied} {
+      continue
+    }
+    set sum_x 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set far 0
+    foreach iterm $others {
+      lassign [[$iterm getInst] getLocation] other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $edge_y) > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] sram_pin_buffer_$buffers]
+    set new_net [odb::dbNet_create $block sram_pin_buffer_${buffers}_net]
+    if {$driven} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+    }
+    $buffer setLocation $x $edge_y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+  }
+}
+puts "sram pin buffers: $buffers"
+
 # electrical repair
-# repair_design leaves nets under case analysis alone, so the test pins are lifted for it and held again after
-set test_pins {}
-foreach name {test_mode scan_en} {
-  set port [get_ports $name]
-  lappend test_pins $port [sta::pin_case_logic_value [sta::get_port_pin_error port $port]]
-  unset_case_analysis $port
-}
+# the margins allow for global routes that run longer than the placement estimates
+hold_test_pins 0
 estimate_parasitics -placement
-repair_design
-foreach {port value} $test_pins {
-  set_case_analysis $value $port
-}
+repair_design -slew_margin 20 -cap_margin 20
+hold_test_pins 1
+
+# setup on placement estimates, so that the tree stage starts with margin for its global route
+repair_timing -setup -setup_margin 0.3
 
 # legal placement
 detailed_placement

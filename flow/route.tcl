@@ -15,6 +15,26 @@ set_global_routing_layer_adjustment Metal5 0.05
 # without -allow_congestion any overflow stops the stage here, ahead of the long detailed route
 global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/route_congestion.rpt
 
+# repair at global route
+# the tree stage repaired on its own global route, so this round mends what the final routes change.
+# hold is repaired with the test pins free, so that the shift paths keep their margin too.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+global_route -start_incremental
+hold_test_pins 0
+repair_design
+hold_test_pins 1
+repair_timing -setup -setup_margin 0.03
+hold_test_pins 0
+repair_timing -hold -hold_margin 0.05
+hold_test_pins 1
+detailed_placement
+global_route -end_incremental -congestion_iterations 50
+check_placement -verbose
+global_connect
+
 # antennas from the guides
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
@@ -26,6 +46,7 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -corner slow -group_path_count 10 -format end > $reports/route_setup_end_grt.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format end > $reports/route_hold_end_grt.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical_grt.rpt
 
 # detailed route
 set route_args [list -output_drc $reports/route_drc.rpt -verbose 1]

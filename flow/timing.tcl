@@ -9,29 +9,63 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
   read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
 }
 
-# wires, from the technology LEF
+# wires
+# capacitance per layer fitted to the sign-off extraction of a routed trial (run calibration), about twice
+# the technology LEF's, which leaves out coupling. resistance as the LEF's, with 20 ohm a cut. units are
+# kohm and pf per um.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+foreach {corner scale} {slow 1.0 fast 0.785} {
+  foreach {layer capacitance} {Metal2 1.74e-4 Metal3 1.87e-4 Metal4 2.16e-4 Metal5 1.82e-4} {
+    set_layer_rc -corner $corner -layer $layer -resistance 5.2e-4 -capacitance [expr {$capacitance * $scale}]
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -corner $corner -via $via -resistance 2.0e-2
+  }
+  set_wire_rc -corner $corner -signal -resistance 7.0e-4 -capacitance [expr {1.9e-4 * $scale}]
+  set_wire_rc -corner $corner -clock -resistance 6.0e-4 -capacitance [expr {2.0e-4 * $scale}]
+}
 
 # constraints of one mode, where any warning means a name that matched nothing
+proc read_constraints {mode} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc constraints/$mode.sdc} result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$failed || [regexp {WARNING|ERROR} $messages]} {
+    error "constraints/$mode.sdc does not read cleanly: $result"
+  }
+
+  # every endpoint constrained, no loops, every register clocked
+  sta::redirect_string_begin
+  check_setup -verbose
+  set problems [sta::redirect_string_end]
+  if {$problems ne ""} {
+    puts $problems
+    error "check_setup in mode $mode is not clean"
+  }
+
+  foreach name {test_mode scan_en} {
+    set ::test_pin_value($name) [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports $name]]]
+  }
+}
+
 set mode func
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
 }
-sta::redirect_string_begin
-set failed [catch {read_sdc constraints/$mode.sdc} result]
-set messages [sta::redirect_string_end]
-puts -nonewline $messages
-if {$failed || [regexp {WARNING|ERROR} $messages]} {
-  error "constraints/$mode.sdc does not read cleanly: $result"
-}
+read_constraints $mode
 
-# every endpoint constrained, no loops, every register clocked
-sta::redirect_string_begin
-check_setup -verbose
-set problems [sta::redirect_string_end]
-if {$problems ne ""} {
-  puts $problems
-  error "check_setup in mode $mode is not clean"
+# test pins under case analysis
+# repair_design leaves nets under case analysis alone, and hold repair must see the shift paths, so both
+# lift the test pins. setup is repaired with them held, since the functional budgets would otherwise apply
+# to scan_en and to the reset pins' bypass.
+proc hold_test_pins {held} {
+  foreach name {test_mode scan_en} {
+    set port [get_ports $name]
+    if {$held} {
+      set_case_analysis $::test_pin_value($name) $port
+    } else {
+      unset_case_analysis $port
+    }
+  }
 }

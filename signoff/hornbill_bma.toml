@@ -2,6 +2,11 @@ include = ["signoff/hornbill_bma.limits.toml", "signoff/hornbill_bma_power.toml"
 design = "design.json"
 related_clocks = [["core_clk", "reg_clk"]]
 
+# stage folder, as make's FLOW, and the database that is judged
+[vars]
+flow = "build/flow"
+stage = "6_final"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -11,9 +16,9 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/6_final.gds"
 
 # scan
 [[inserted]]
