@@ -12,6 +12,7 @@ SIGNOFF_OUT ?= build/signoff
 REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 THREADS := 8
+SIGNOFF_CORES := 12
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -167,7 +168,7 @@ power_sources: $(FLOW)/3_pdn.odb
 # the others, but it fails the target.
 signoff: $(FLOW)/6_final.gds
 	status=0; \
-	signoff run signoff/hornbill_bma.toml -D flow=$(FLOW) --out $(SIGNOFF_OUT)/hornbill_bma || status=1; \
+	signoff run signoff/hornbill_bma.toml -D flow=$(FLOW) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/hornbill_bma || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) check_bad || status=1; \
 	$(MAKE) xcheck || status=1; \

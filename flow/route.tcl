@@ -7,10 +7,12 @@ file mkdir $reports
 
 # global route
 # the placement's trial route overflowed only on the horizontal layers, at the mouths of the SRAM channels,
-# so Metal3 and Metal5 keep more of their tracks than the vertical layers
-set_global_routing_layer_adjustment Metal2 0.65
+# so Metal3 and Metal5 keep more of their tracks than the vertical layers. with the fitted wire loads the
+# repair buffers crowd the west lane beside bank 0, where 0.65 and 0.15 on Metal2 and Metal4 left 28
+# vertical overflows.
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
 # without -allow_congestion any overflow stops the stage here, ahead of the long detailed route
 global_route -congestion_iterations 50 -verbose -congestion_report_file $reports/route_congestion.rpt

@@ -60,10 +60,21 @@ The test command, also run by CI:
 
     make ci
 
-It runs `signoff run signoff/hornbill_bma.toml --only lock,design,bench,mutants`, the four-state reset
-check (`scripts/xcheck.sh`), synthesis, floorplan, power grid, global placement, scan stitching,
-repair and detailed placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) with its
-bad-input test, and `signoff run --early` on the placed database. It takes about 10 minutes.
+It runs `signoff run signoff/hornbill_bma.toml --only lock,design,bench,coverage,mutants`, the
+four-state reset check (`scripts/xcheck.sh`), synthesis, floorplan, power grid, global placement, scan
+stitching, repair and detailed placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) with
+its bad-input test, and `signoff run --early` on the placed database. It took 12.6 minutes on a clean
+clone of commit `f3f7cb0`.
+
+The whole build, outside CI:
+
+    make signoff
+
+It builds every stage to the GDS (clock tree, routing, the ECO stage on the sign-off command's own
+extraction, fill and KLayout streaming), runs `signoff run` on it, and then the project's own scripts:
+the floorplan and scan check, the four-state reset check, and the scan shift simulation through every
+chain of the final netlist (`scripts/scan_shift.sh`), each with its bad-input case. A stage folder other
+than `build/flow` is given as `FLOW=`.
 
 Required tools, as installed on the build machine: `signoff` (the project's sign-off command), Yosys with
 `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus Verilog 13, KLayout, GNU make, Python 3 and the IHP
