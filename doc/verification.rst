@@ -135,10 +135,15 @@ Own checks
        which no control output may be unknown once reset has acted: after both resets from power-up, after
        the core reset alone and after the register reset alone. Its testbench is ``tests/xcheck_tb.sv``.
      - written
-   * - scan shift simulation
-     - shifts a pattern through each chain of the scanned netlist in shift mode and compares it at
-       ``scan_out``
-     - planned
+   * - ``scripts/scan_shift.sh``
+     - writes the netlist of a laid-out database and shifts 64 fixed bits and a pseudo-random sequence
+       longer than each chain through all eight chains in Icarus Verilog, with ``test_mode`` and ``scan_en``
+       high. Each ``scan_out`` must show the pattern after exactly the chain's listed length, and each listed
+       flop must hold the bits of its position. The kit's flop models get a 100 ps clock-to-output delay in a
+       generated copy, because with zero delay five of eight chains lost bits behind the clock tree.
+       ``tests/cases/scan_shift_bad.sh`` makes it fail on a swapped and a skipped flop, a missing and an
+       unparsed chain list.
+     - written
    * - ``scripts/check_floorplan.tcl``
      - holds the placed design and the scan chain listing to the floorplan and scan targets: macro
        orientation and facing, the sample band and its keep-out, pin edges, utilization and outline,
@@ -155,17 +160,16 @@ Each of these checks fails on a missing tool, a missing file or an output it can
 Physical checks
 ---------------
 
-CI runs ``make ci``: the flow through detailed placement, the floorplan check, and ``signoff run --early`` on
-the placed database, which holds the constraints and port budgets of both modes to the limits before
-routing. The testbench runs (``signoff run --only lock,design,bench``) are planned to join it. The trial
-placement's density and congestion maps check the floorplan against the network region and the gaps
-between macro columns. Setup and hold at both corners, the power grid, IR drop, DRC and LVS are judged by
-the full sign-off run on the routed database.
+CI runs ``make ci``: the testbench, coverage and mutants (``signoff run --only
+lock,design,bench,coverage,mutants``), the four-state reset check, the flow through detailed placement, the
+floorplan check with its bad input, and ``signoff run --early`` on the placed database, which holds the
+constraints and port budgets of both modes to the limits before routing. ``make signoff`` builds the GDS and
+runs the whole sign-off, in which setup and hold at every corner, the power grid, IR drop, DRC and LVS are
+judged, and then the own checks, the scan shift simulation on the final database among them.
 
 
 Not yet run
 -----------
 
-No routed database exists yet. The netlist runs of the testbench, coverage, mutants, the scan shift
-simulation, sign-off timing, IR analysis, DRC and LVS have therefore not been run, and the late changes are
-not built.
+The benches of the late changes are not written, and capture mode (``scan_en`` low with ``test_mode``
+high) is not simulated by any own check.

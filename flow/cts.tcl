@@ -55,17 +55,95 @@ foreach pin $sram_pins {
   [sta::sta_to_db_pin $pin] disconnect
 }
 
-# sample band stages
-# each stage of the sample band hangs on a buffer of its own, which the tree builder gives a subtree.
-# left to the register tree, both ends of the band were reached from the middle of the die and clocked
-# up to 0.2 ns after the mean.
+# port registers
+# the ungated core_clk registers on functional port paths, outside the sample band, are collected for a
+# branch of their own below. left to the register tree, stream registers beside the clock pin were clocked
+# up to 1.0 ns after the mean, and the limit for registers on port paths is 0.5 ns.
+set root_net [[$block findBTerm core_clk] getNet]
+set port_flops [dict create]
+proc port_flop {inst} {
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] eq $::root_net && ![string match {u_sample_pipe.*} [$inst getName]]} {
+    dict set ::port_flops [$inst getName] $clock
+  }
+}
+set visited [dict create]
+set front {}
+set back {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] ne "SIGNAL" || [string match {scan_*} $name] || $name in {test_mode core_clk reg_clk}} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend front [$bterm getNet]
+  } else {
+    lappend back [$bterm getNet]
+  }
+}
+while {[llength $front] > 0} {
+  set net [lindex $front end]
+  set front [lrange $front 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $visited f$inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set visited f$inst 1
+    if {[$inst findITerm CLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        port_flop $inst
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend front [$output getNet]
+      }
+    }
+  }
+}
+while {[llength $back] > 0} {
+  set net [lindex $back end]
+  set back [lrange $back 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $visited b$inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set visited b$inst 1
+    if {[$inst findITerm CLK] ne "NULL"} {
+      port_flop $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        lappend back [$input getNet]
+      }
+    }
+  }
+}
+puts "ungated core_clk port registers: [dict size $port_flops]"
+
+# sample band stages and port registers
+# each stage of the sample band, and the port registers, hang on a buffer of their own, which the tree
+# builder gives a subtree. left to the register tree, both ends of the band were reached from the middle
+# of the die and clocked up to 0.2 ns after the mean.
 set band_roots [dict create]
-foreach stage {first_stage sample_out} {
+foreach stage {first_stage sample_out ports} {
   set iterms {}
   set pins {}
   set sum_x 0
   set sum_y 0
-  foreach pin [get_pins u_sample_pipe.$stage*/CLK] {
+  if {$stage eq "ports"} {
+    set members {}
+    dict for {name clock} $port_flops {
+      lappend members [sta::find_pin [$clock getName]]
+    }
+  } else {
+    set members [get_pins u_sample_pipe.$stage*/CLK]
+  }
+  foreach pin $members {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [[$iterm getInst] getLocation] x y
     incr sum_x $x
@@ -74,7 +152,7 @@ foreach stage {first_stage sample_out} {
     lappend pins $pin
   }
   if {[llength $pins] == 0} {
-    error "no flops of the sample band's $stage found"
+    error "no flops for the branch $stage found"
   }
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
@@ -84,10 +162,13 @@ foreach stage {first_stage sample_out} {
 
 # register trees
 # a buffer at every branching point keeps each net within the library's fanout of 8, and the tree
-# builder's dummy loads are left out because it finds no layout for them in this kit (CTS-0118)
+# builder's dummy loads are left out because it finds no layout for them in this kit (CTS-0118). with
+# branches routed over and around the macro columns, stream port registers were clocked 1.0 ns after the
+# mean, so the builder avoids the macros and balances the levels behind the clock gates.
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -branching_point_buffers_distance 20 -dont_use_dummy_load
+  -distance_between_buffers 200 -branching_point_buffers_distance 20 -dont_use_dummy_load \
+  -obstruction_aware -balance_levels
 
 # roots at the clock pins
 # each register tree gets a root buffer of its own beside its clock pin, as the place for any delay in
@@ -213,7 +294,7 @@ estimate_parasitics -global_routing
 # delay cells go first in front of the register tree, as far as a branch cannot be early enough, then
 # in front of each branch. each round adds cells by their nominal delay with one buffer as the load,
 # and takes out the last one again where it overshot.
-set offsets {sram -0.9 first_stage -0.3 sample_out 0.0 reg_clk 0.0}
+set offsets {sram -0.9 first_stage -0.3 sample_out 0.0 ports 0.0 reg_clk 0.0}
 set tolerance 0.04
 set delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.08}
 set delays 0
@@ -332,6 +413,7 @@ hold_test_pins 1
 
 # legal placement
 global_route -start_incremental
+join_fences
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose

@@ -50,15 +50,15 @@ if {[llength $before] > 0 || $before_shift < 0} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.05
   global_route -start_incremental
   hold_test_pins 1
-  # setup by sizing only, since rebuffering on a routed database failed to rebuild nets from their
-  # global routes (RSZ-0074)
-  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning
+  # setup by sizing and pin swaps only. on a routed database rebuffering failed to rebuild nets from
+  # their global routes (RSZ-0074), and buffer removal crashed in its slew estimate
+  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   hold_test_pins 0
   repair_timing -hold -hold_margin 0.03
   read_constraints shift
@@ -71,6 +71,7 @@ if {[llength $before] > 0 || $before_shift < 0} {
       $inst setPlacementStatus LOCKED
     }
   }
+  join_fences
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -104,8 +105,11 @@ if {[llength $before] > 0 || $before_shift < 0} {
         }
       }
     }
-    if {$touched && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    # the resizer already drops the wires of most nets that it changes
+    if {$touched} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       incr changed
     }
   }

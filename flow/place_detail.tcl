@@ -91,6 +91,35 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# output ports that buffer_ports passed over, such as scan_out behind its gate under case analysis
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] output_port_buffer_$port_buffers]
+  set new_net [odb::dbNet_create $block output_port_buffer_${port_buffers}_net]
+  $bterm disconnect
+  $bterm connect $new_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation [$box xMin] [expr {min([$box yMin], [[$block getCoreArea] yMax] - 10 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "output port buffers added: $port_buffers"
+
 # sram pin buffers
 # an sram pin on a net that also reaches more than 100 um away gets a buffer of its own beside the macro's
 # pin edge. placement estimates run such nets straight over the macro column, while on a global route they
@@ -178,6 +207,7 @@ hold_test_pins 1
 repair_timing -setup -setup_margin 0.3
 
 # legal placement
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

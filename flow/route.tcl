@@ -32,6 +32,7 @@ repair_timing -setup -setup_margin 0.03
 hold_test_pins 0
 repair_timing -hold -hold_margin 0.05
 hold_test_pins 1
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_iterations 50
 check_placement -verbose

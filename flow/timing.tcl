@@ -69,3 +69,50 @@ proc hold_test_pins {held} {
     }
   }
 }
+
+# fences for repair cells
+# repair and hold buffers join no group, so the legalizer puts them outside the fence of the flops they
+# serve, up to 300 um away across the sample band's neighbours. a cell whose loads all lie in one fence
+# joins it, and chains of such cells join one after another.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set groups {}
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set outside 1
+        }
+        foreach load [$net getITerms] {
+          if {[$load getInst] eq $inst} {
+            continue
+          }
+          set group [[$load getInst] getGroup]
+          if {$group eq "NULL"} {
+            set outside 1
+          } else {
+            lappend groups $group
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {!$outside && [llength $groups] == 1} {
+        [lindex $groups 0] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "cells joining a fence: $joined"
+}
