@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place scan place_detail cts route eco finish gds check check_bad early function xcheck scan_shift scan_shift_bad ci power_sources signoff clean FORCE
+.PHONY: all synth floorplan pdn place scan place_detail cts route eco finish gds check check_bad early function xcheck scan_shift scan_shift_bad clock_check clock_check_bad ci power_sources signoff clean FORCE
 
 all: place_detail
 
@@ -130,6 +130,8 @@ $(FLOW)/6_final_gds.inputs: $(FLOW)/6_final.odb FORCE
 $(FLOW)/6_final.gds: $(FLOW)/6_final_gds.inputs
 	scripts/stage.sh $(LOGS)/6_final_gds.log \
 	  klayout -zz -r scripts/stream_gds.py -rd source=$(FLOW)/6_final.def -rd target=$@
+	scripts/stage.sh $(LOGS)/6_final_image.log \
+	  klayout -zz -r scripts/layout_image.py -rd source=$(FLOW)/6_final.def -rd target=$(REPORTS)/final.png
 
 # checks on the placed design
 check: $(FLOW)/4_placed.odb
@@ -157,6 +159,16 @@ scan_shift: $(FLOW)/6_final.odb
 scan_shift_bad: $(FLOW)/6_final.odb
 	CHAINS=$(FLOW)/4_scan_chains.txt tests/cases/scan_shift_bad.sh $(FLOW)/6_final.odb
 
+# clock targets of the plan on the final database, with the parasitics of the last sign-off run, and the
+# same script failing on the placed database, which has no tree
+clock_check: $(FLOW)/6_final.odb
+	scripts/stage.sh $(LOGS)/clock_check.log \
+	  env IN=$(FLOW)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/hornbill_bma/parasitics $(OPENROAD) scripts/clock_report.tcl
+	sed -n '/^clock targets/,$$p' $(LOGS)/clock_check.log
+
+clock_check_bad: $(FLOW)/4_placed.odb
+	tests/cases/clock_check_bad.sh $(FLOW)/4_placed.odb
+
 ci: function xcheck place_detail check check_bad early
 
 # feed points for the drop analysis, where the chip's straps are assumed to cross the supply pins
@@ -174,6 +186,8 @@ signoff: $(FLOW)/6_final.gds
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) scan_shift_bad || status=1; \
+	$(MAKE) clock_check || status=1; \
+	$(MAKE) clock_check_bad || status=1; \
 	exit $$status
 
 clean:

@@ -3,10 +3,11 @@ Runs
 
 One row per run that decided something. Figures come from the reports of the run named, at the commit
 given. WNS and TNS are setup slack at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of
-uncertainty, ideal clocks, scan flops and clock gates in. Placement figures use the placer's wire
-estimate; "global route" figures use parasitics from a five-iteration global route. Overflow is the
-global router's total. Hold, DRC and a routed area do not exist before clock-tree synthesis and routing,
-which have not been run.
+uncertainty, scan flops and clock gates in. Placement figures use the placer's wire estimate; "global
+route" figures use parasitics from a global route; "sign-off" figures come from ``signoff run`` on the
+routed layout, with its own extraction. Runs before *calibration* estimated wires with the technology
+LEF's capacitance, about half the extracted one, so their slack figures are optimistic. Overflow is the
+global router's total. Hold is the worst over modes and corners.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +77,25 @@ which have not been run.
      - 0
      - 0.537 mm2 cells placed
 
+   * - calibration
+     - 7ffd083 with draft stage scripts; the fit is in f3f7cb0
+     - routed, extracted by ``signoff run --only parasitics``
+     - +0.02 global route, -4.53 sign-off extraction
+     - not kept
+     - -0.26 sign-off extraction
+     - 0
+     - 0 router violations
+     - wire capacitance fitted per layer
+   * - routed-1
+     - eb4e6ea
+     - whole sign-off (GDS), no ECO stage
+     - -1.65 sign-off
+     - 15 endpoints, -3.28
+     - -0.124 (shift, fast)
+     - 0
+     - 0
+     - 0.593 mm2 cells placed, 24,361 synthesized
+
 Records:
 
 .. toctree::
@@ -86,3 +106,5 @@ Records:
    ci-1
    ci-2
    standin-signoff
+   calibration
+   routed-1

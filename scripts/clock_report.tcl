@@ -1,12 +1,22 @@
-# alone, on placement estimates: env IN=build/flow/5_cts.odb MODE=shift openroad -no_init -exit scripts/clock_report.tcl
-if {[ord::get_db_block] eq "NULL"} {
+# alone: env IN=build/flow/6_final.odb [PARASITICS=folder of the sign-off SPEF files] openroad -no_init -exit scripts/clock_report.tcl
+# alone, the targets below fail the script; sourced by the tree stage, they are only reported
+set alone [expr {[ord::get_db_block] eq "NULL"}]
+if {$alone} {
+  if {![info exists ::env(IN)] || ![file readable $::env(IN)]} {
+    error "clock_report: IN is not set or not readable"
+  }
   read_db $::env(IN)
-  source flow/timing.tcl
-  estimate_parasitics -placement
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
-  estimate_parasitics -placement
+  source flow/timing.tcl
+  if {[info exists ::env(PARASITICS)]} {
+    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+      read_spef -corner $corner $::env(PARASITICS)/$name.spef
+    }
+  } else {
+    estimate_parasitics -placement
+  }
 }
+set misses {}
 
 set lines [list "clocks in mode $mode, arrivals as the mean of early and late (ns)"]
 
@@ -105,6 +115,23 @@ foreach pin [get_pins -of_objects [get_cells -filter "is_memory==1"]] {
     lappend values $time [expr {$clock_mean($clock,$corner) - $time}]
   }
   lappend lines [format "%-40s %-9s %7.3f %7.3f %7.3f %7.3f" [get_full_name $pin] $clock {*}$values]
+  set ahead [lindex $values 1]
+  if {abs($ahead - 0.9) > 0.15} {
+    lappend misses [format "%s is %.3f ns ahead of the %s mean at slow, not 0.90 +/- 0.15" [get_full_name $pin] $ahead $clock]
+  }
+}
+
+# reg_clk balanced against core_clk, and a fanout of 8 on every clock net
+if {[info exists clock_mean(reg_clk,slow)] && [info exists clock_mean(core_clk,slow)]} {
+  set apart [expr {$clock_mean(reg_clk,slow) - $clock_mean(core_clk,slow)}]
+  if {abs($apart) > 0.15} {
+    lappend misses [format "reg_clk mean is %+.3f ns from the core_clk mean at slow, more than 0.15" $apart]
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 9} {
+    lappend misses "clock net [$net getName] has [expr {[llength [$net getITerms]] - 1}] loads"
+  }
 }
 
 # worst slack
@@ -119,9 +146,17 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 
+if {[llength $misses] == 0} {
+  lappend lines "" "clock targets: pass (sram advance 0.90 +/- 0.15 ns, reg_clk within 0.15 ns of core_clk, fanout 8)"
+} else {
+  lappend lines "" "clock targets: fail" {*}[lrange $misses 0 19]
+}
 puts [join $lines \n]
 if {[info exists clock_report_file]} {
   set handle [open $clock_report_file w]
   puts $handle [join $lines \n]
   close $handle
+}
+if {$alone && [llength $misses] > 0} {
+  error "clock_report: [llength $misses] clock targets missed"
 }

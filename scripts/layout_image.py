@@ -29,10 +29,14 @@ for instance in top.each_inst():
     name = str(instance.property("name") or "")
     if not name:
         continue
+    # filler cells are left out, and clock-tree and repair cells, whose names can carry a unit's net name, go
+    # with the top level
+    if instance.cell.name.startswith("sg13g2_fill"):
+        continue
     box = instance.bbox()
     if instance.cell.name.startswith("RM_"):
         group = "macro"
-    elif "." in name:
+    elif "." in name and name.startswith("u_"):
         group = name.split(".")[0]
     else:
         group = "top"
