@@ -294,7 +294,9 @@ estimate_parasitics -global_routing
 # delay cells go first in front of the register tree, as far as a branch cannot be early enough, then
 # in front of each branch. each round adds cells by their nominal delay with one buffer as the load,
 # and takes out the last one again where it overshot.
-set offsets {sram -0.9 first_stage -0.3 sample_out 0.0 ports 0.0 reg_clk 0.0}
+# the port branch spreads from -0.28 to +0.68 ns about its own mean on the sign-off extraction (run
+# routed-2), so its mean sits 0.2 ns early to keep every port register within 0.5 ns of the register mean
+set offsets {sram -0.9 first_stage -0.3 sample_out 0.0 ports -0.2 reg_clk 0.0}
 set tolerance 0.04
 set delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.08}
 set delays 0

@@ -107,13 +107,16 @@ foreach bterm [$block getBTerms] {
   if {$buffered} {
     continue
   }
+  # the port keeps its net, whose name the netlist writer gives to the port, and the driver moves to a new one
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] output_port_buffer_$port_buffers]
   set new_net [odb::dbNet_create $block output_port_buffer_${port_buffers}_net]
-  $bterm disconnect
-  $bterm connect $new_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $new_net
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $new_net
+  [$buffer findITerm X] connect $net
   $buffer setLocation [$box xMin] [expr {min([$box yMin], [[$block getCoreArea] yMax] - 10 * $dbu)}]
   $buffer setPlacementStatus PLACED
   incr port_buffers

@@ -26,7 +26,7 @@ report_tns
 report_worst_slack -min
 global_route -start_incremental
 hold_test_pins 0
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 hold_test_pins 1
 repair_timing -setup -setup_margin 0.03
 hold_test_pins 0
