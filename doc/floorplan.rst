@@ -59,18 +59,18 @@ A half channel and a pocket are each 150 um, or more if the interleaver's or the
 60% local density. The network region is at least as tall as the north band minimum, or more if the
 ``u_extract_insert`` cells need it at 60% density over the width of the table column.
 
-.. list-table:: Outline on the current netlist (23,842 cells)
+.. list-table:: Outline on the frozen netlist (24,361 cells, run routed-3)
    :header-rows: 1
    :widths: 60 40
 
    * - item
      - value
    * - standard-cell area
-     - 464,185 um²
+     - 479,250 um²
    * - macro area (8 x 150,651 um², 4 x 93,181 um²)
      - 1,577,923 um²
    * - die at 46%
-     - 2,056.2 x 1,285.1 um
+     - 2,069.0 x 1,293.2 um
    * - smallest core that holds the arrangement
      - 2,581.5 x 1,446.1 um
    * - die, set by the arrangement's width
@@ -78,9 +78,9 @@ A half channel and a pocket are each 150 um, or more if the interleaver's or the
    * - core
      - 2,587.68 x 1,614.06 um
    * - utilization, synthesized netlist
-     - 17.9%
+     - 18.4%
    * - utilization after repair and detailed placement
-     - 19.2%
+     - 20.7%
 
 The arrangement sets the outline. The SRAMs' widths alone come to 2,155 um, wider than the whole 46% die,
 and the lanes that the north-south nets need add 432 um. The 46% rule would need 1.20 mm² of cells in this

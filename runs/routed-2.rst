@@ -15,7 +15,10 @@ routed database and found:
    eco: 121 nets to route again
    router violations 0
 
-after which the whole run gave ``PASS  slack  30 of 30 items passed``. The remaining failures were:
+after which the whole run (37.8 minutes) gave ``PASS  slack  30 of 30 items passed``: setup +0.071 ns at
+the slow corner in the functional mode, hold +0.050 ns at the fast corner in shift mode, both the worst
+over modes and corners. DRC (0 markers), LVS, IR drop (5.7 mV, 0.47%), antenna and routing passed, and power
+on the workload was 43.7 mW. The verdict was SIGNOFF FAIL with 23 checks passed. The remaining failures were:
 
 .. code-block:: text
 

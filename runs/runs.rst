@@ -95,6 +95,24 @@ global router's total. Hold is the worst over modes and corners.
      - 0
      - 0
      - 0.593 mm2 cells placed, 24,361 synthesized
+   * - routed-2
+     - d7fdfe8
+     - whole sign-off (GDS), with the ECO stage
+     - +0.071 sign-off (-0.61 before the ECO stage)
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 52.1% by the command's measure
+   * - routed-3
+     - 82f5881
+     - whole sign-off (GDS), with the ECO stage
+     - -2.031 sign-off (-2.29 before the ECO stage)
+     - 12 endpoints, -13.76
+     - -0.114 (func, fast)
+     - 0
+     - 0
+     - 20.7% at placement by the plan's measure
 
 Records:
 
@@ -108,3 +126,5 @@ Records:
    standin-signoff
    calibration
    routed-1
+   routed-2
+   routed-3
