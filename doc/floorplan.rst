@@ -270,8 +270,11 @@ placement blockage keeps other logic out of it during global placement, while re
 trunk's repeaters there. The 288 sample-bus flops are placed by ``flow/floorplan.tcl`` and fixed, so that
 they stay where they are through both late changes. Stage 1 is the flop whose D is driven by ``smp_in[i]``
 and stage 2 the flop that drives ``smp_out[i]``, both found by connectivity. Each stage fills 24 rows, six
-flops to a row at a 21.6 um pitch, starting 4.8 um from its core edge, with bit *i* in row 1 + *i* / 6.
-The farthest flop is 148 um from its pin, against the 300 um rule.
+flops to a row at a 30.24 um pitch, with bit *i* in row 1 + *i* / 6. Each flop has a 12.96 um gap on
+its pin's side, the first one at the core edge, and the flow sets the bit's port and hold buffers down in
+it (``place_band_chains`` in ``flow/timing.tcl``). With the 21.6 um pitch of run *routed-3* the gaps
+were 4.3 um wide, the legalizer put those buffers up to 90 um away, above the band, and setup on
+``smp_in`` missed by 2 ns. Every stage flop stays within the 300 um rule (``make check``).
 
 Note that the band uses no fence region. Global placement in this OpenROAD version diverges (GPL-0304,
 GPL-0305) when the band or its ends are fence regions, so the flops are placed by the script instead.

@@ -56,9 +56,11 @@ foreach pin $sram_pins {
 }
 
 # port registers
-# the ungated core_clk registers on functional port paths, outside the sample band, are collected for a
-# branch of their own below. left to the register tree, stream registers beside the clock pin were clocked
-# up to 1.0 ns after the mean, and the limit for registers on port paths is 0.5 ns.
+# the ungated core_clk registers on port paths, outside the sample band, are collected for a branch of
+# their own below. left to the register tree, stream registers beside the clock pin were clocked up to
+# 1.0 ns after the mean, and the limit for registers on port paths is 0.5 ns. the scan chains' first and
+# last flops count too: the sign-off timing finds a path from scan_in to the first flop's SCD in the
+# functional mode, and in run routed-3 such a flop on the register tree was 0.632 ns from the mean.
 set root_net [[$block findBTerm core_clk] getNet]
 set port_flops [dict create]
 proc port_flop {inst} {
@@ -72,7 +74,7 @@ set front {}
 set back {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] ne "SIGNAL" || [string match {scan_*} $name] || $name in {test_mode core_clk reg_clk}} {
+  if {[$bterm getSigType] ne "SIGNAL" || $name in {scan_en test_mode core_clk reg_clk}} {
     continue
   }
   if {[$bterm getIoType] eq "INPUT"} {
@@ -91,7 +93,7 @@ while {[llength $front] > 0} {
     }
     dict set visited f$inst 1
     if {[$inst findITerm CLK] ne "NULL"} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
+      if {[[$iterm getMTerm] getName] in {D SCD}} {
         port_flop $inst
       }
       continue
@@ -275,6 +277,19 @@ set_propagated_clock [all_clocks]
 set registers [::clock_arrival::latencies [::clock_arrival::macros]]
 dict set branches $reg_root [list reg_clk reg_clk [dict keys [dict get $registers reg_clk]]]
 
+# slew isolation
+# a delay cell's delay follows its input slew closely: in run routed-4 the column net in front of the
+# poly table's delay chain had 0.42 pF on the sign-off extraction against 0.18 pF on the global route,
+# its slew rose from 0.085 to 0.143 ns, and the first delay cell took 0.909 ns instead of 0.709. each
+# branch gets a buffer in front of the point where its delay cells go, so that they see that buffer's
+# slew and not the long net's.
+set isolated 0
+foreach load [dict keys $branches] {
+  lassign [[$load getInst] getLocation] x y
+  buffer_loads [list $load] clock_isolation_$isolated sg13g2_buf_4 $x $y
+  incr isolated
+}
+
 # global route
 # the clock is timed on a global route from here on. vertical tree segments detour around the table
 # column, which placement estimates missed: on a global route the core_clk mean was 0.23 ns later and
@@ -286,17 +301,89 @@ set_global_routing_layer_adjustment Metal5 0.05
 global_route -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 
+# clock tree cells: buffers and delay cells from the clock pins to the registers, through the clock gates
+proc clock_tree_cells {} {
+  set cells {}
+  set seen [dict create]
+  set front {}
+  foreach clock {core_clk reg_clk} {
+    lappend front [[$::block findBTerm $clock] getNet]
+  }
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        dict set seen $inst 1
+        lappend cells $inst
+        lappend front [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict set seen $inst 1
+        lappend front [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+# long clock nets
+# the tree builder hung leaf buffers and flops 400 to 670 um from their driver, across the table column:
+# those clock pins had 0.39 ns of slew at slow on the global route, and 246.8 ps at typical on the
+# sign-off extraction of run routed-3, against 150 ps. the register clock pins of a tree net that see
+# more than 0.2 ns at slow move behind a buffer of their own, set down at their centroid, and a second
+# round splits the new nets again where those registers lie apart. only register pins count: with the
+# tree's own buffers among the loads, a trial put new buffers in series along the trunk and one subtree
+# arrived 1.3 ns after the mean.
+set far_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  foreach inst [clock_tree_cells] {
+    set net [[$inst findITerm X] getNet]
+    set far {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* $master]
+          && [get_property [sta::find_pin [$iterm getName]] slew_max] > 0.2} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    buffer_loads $far clock_far_$far_buffers sg13g2_buf_8 [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    incr far_buffers
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+puts "clock nets given a buffer for their far loads: $far_buffers"
+
 # arrivals
-# at the slow corner the sram clock pins arrive 0.9 ns ahead of the mean core_clk register arrival, for
-# the macros' input hold times of up to 1.0 ns. the band's input stage arrives 0.3 ns ahead, because
-# smp_in is held only to the mean and on the mean each of its bits needed a hold buffer in the crowded
-# band. reg_clk and the band's output stage arrive at the mean.
+# at the slow corner the sram clock pins arrive 1.0 ns ahead of the mean core_clk register arrival on the
+# global route, for the macros' input hold times of up to 1.0 ns. the plan's offset is 0.90 ns; on the
+# sign-off extraction of run routed-3 the pins trimmed to 0.90 here arrived 0.07 to 0.31 ns later
+# against the mean, so the target here is 0.1 ns further ahead. the band's input stage arrives 0.3 ns
+# ahead, because smp_in is held only to the mean and on the mean each of its bits needed a hold buffer in
+# the crowded band. reg_clk and the band's output stage arrive at the mean.
 # delay cells go first in front of the register tree, as far as a branch cannot be early enough, then
 # in front of each branch. each round adds cells by their nominal delay with one buffer as the load,
 # and takes out the last one again where it overshot.
 # the port branch spreads from -0.28 to +0.68 ns about its own mean on the sign-off extraction (run
 # routed-2), so its mean sits 0.2 ns early to keep every port register within 0.5 ns of the register mean
-set offsets {sram -0.9 first_stage -0.3 sample_out 0.0 ports -0.2 reg_clk 0.0}
+set offsets {sram -1.0 first_stage -0.3 sample_out 0.0 ports -0.2 reg_clk 0.0}
 set tolerance 0.04
 set delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd2_1 0.27 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_2 0.08}
 set delays 0
@@ -415,7 +502,7 @@ hold_test_pins 1
 
 # legal placement
 global_route -start_incremental
-join_fences
+place_band_chains
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose
@@ -453,6 +540,16 @@ foreach master [lsort -unique [concat [dict keys $placed_cells] [dict keys $fina
 
 set clock_report_file $reports/cts_clock.txt
 source scripts/clock_report.tcl
+
+# the tree's cells stay where they are. in run routed-3 the legalizer of the routing stage moved a delay
+# cell of the input stage's branch 30 um from its load among new hold buffers, and the branch arrived
+# 0.47 ns later on the sign-off extraction than on this stage's estimate.
+set firm 0
+foreach inst [clock_tree_cells] {
+  $inst setPlacementStatus FIRM
+  incr firm
+}
+puts "clock tree cells fixed in place: $firm"
 
 write_db $::env(OUT)
 puts "cts: [expr {[clock seconds] - $start}] s"

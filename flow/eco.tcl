@@ -23,13 +23,22 @@ proc misses {} {
   return $found
 }
 
+# shift hold before the repair; the extraction is read again after the functional constraints, for their
+# port loads
 proc shift_hold {} {
   read_constraints shift
+  extract
   set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
   read_constraints func
+  extract
   return $slack
 }
 
+# the port budgets take the register nearest the mean arrival as reference when the constraints are
+# read, so they are read again on the extraction (see flow/route.tcl), which is then read once more for
+# the port loads that they set
+extract
+read_constraints func
 extract
 set before [misses]
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} > $reports/eco_hold_before.rpt
@@ -37,10 +46,25 @@ report_checks -path_delay max -corner slow -group_path_count 3 -format full_cloc
 set before_shift [shift_hold]
 puts "before: func [expr {[llength $before] ? [join $before {, }] : {met}}], shift hold [format %.3f $before_shift] ns"
 
+# register clock pins over the slew limit
+# the limit is 150 ps at typical. in run routed-4 a tree net of 0.35 pF, over 300 um from its driver,
+# gave u_tables.access_data[6]_reg 332 ps at typical on the sign-off extraction (0.43 ns at slow), while
+# the tree stage's global route had kept it under 0.2 ns at slow. the three pins over the limit there
+# had 0.267 ns or more at slow and those within it 0.212 ns or less, so pins over 0.22 ns at slow move
+# behind a buffer of their own, set down at their centroid.
+set slow_clock_pins [dict create]
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.22} {
+    dict lappend slow_clock_pins [$iterm getNet] $iterm
+  }
+}
+puts "before: [dict size $slow_clock_pins] clock nets with register pins over 0.22 ns of slew at slow"
+
 # repair on the routed database
 # new and resized cells are legalized around fixed neighbours, and every net whose pins changed loses its
 # wires and is routed again from fresh guides
-if {[llength $before] > 0 || $before_shift < 0} {
+if {[llength $before] > 0 || $before_shift < 0 || [dict size $slow_clock_pins] > 0} {
   set nets [dict create]
   foreach net [$block getNets] {
     dict set nets [$net getName] [llength [$net getITerms]]
@@ -55,10 +79,41 @@ if {[llength $before] > 0 || $before_shift < 0} {
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.05
   global_route -start_incremental
+  set clock_buffers 0
+  dict for {net pins} $slow_clock_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_slew_$clock_buffers]
+    set new_net [odb::dbNet_create $block clock_slew_${clock_buffers}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    incr clock_buffers
+  }
+  puts "eco: $clock_buffers clock buffers for register pins over the slew limit"
+
+  # slew and capacitance on the extraction. the placement and routing stages repair on estimates, and
+  # run routed-4 left 3 slew and 3 capacitance misses of up to 4% at slow. a failure here is reported
+  # and the stage goes on with the timing repair
+  hold_test_pins 0
+  if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
+    puts "eco: repair_design failed: $message"
+  }
   hold_test_pins 1
   # setup by sizing and pin swaps only. on a routed database rebuffering failed to rebuild nets from
   # their global routes (RSZ-0074), and buffer removal crashed in its slew estimate
-  repair_timing -setup -setup_margin 0.02 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   hold_test_pins 0
   repair_timing -hold -hold_margin 0.03
   read_constraints shift
@@ -66,12 +121,17 @@ if {[llength $before] > 0 || $before_shift < 0} {
   repair_timing -hold -hold_margin 0.03
   read_constraints func
 
+  # sample band chain cells that the repair left far from their flops move beside them, and count as changed
+  set moved [dict create]
+  foreach inst [place_band_chains] {
+    dict set moved [$inst getName] 1
+  }
   foreach inst [$block getInsts] {
-    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]
+        && ![dict exists $moved [$inst getName]]} {
       $inst setPlacementStatus LOCKED
     }
   }
-  join_fences
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -99,7 +159,8 @@ if {[llength $before] > 0 || $before_shift < 0} {
     if {!$touched} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]
+            || [dict exists $moved [$inst getName]]} {
           set touched 1
           break
         }

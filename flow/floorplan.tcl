@@ -231,11 +231,14 @@ if {[array size stage_flop] != 288} {
 foreach site_row [$block getRows] {
   set row_orient([[$site_row getBBox] yMin]) [$site_row getOrient]
 }
+# each flop has a gap of 12.96 um on its pin's side for its port and hold buffers. with gaps of 4.3 um
+# (run routed-3) those buffers were legalized outside the band, up to 90 um from their flops.
 set per_row 6
-set flop_pitch 21.6
+set chain_gap 12.96
+set flop_pitch 30.24
 for {set bit 0} {$bit < 144} {incr bit} {
   set y [expr {round(($core_y0 + (1 + $bit / $per_row) * $row) * $dbu)}]
-  set offset [expr {4.8 + ($bit % $per_row) * $flop_pitch}]
+  set offset [expr {$chain_gap + ($bit % $per_row) * $flop_pitch}]
   foreach side {in out} {
     set inst $stage_flop($side,$bit)
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]

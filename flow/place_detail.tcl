@@ -210,7 +210,7 @@ hold_test_pins 1
 repair_timing -setup -setup_margin 0.3
 
 # legal placement
-join_fences
+place_band_chains
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,6 +20,12 @@ global_route -congestion_iterations 50 -verbose -congestion_report_file $reports
 # repair at global route
 # the tree stage repaired on its own global route, so this round mends what the final routes change.
 # hold is repaired with the test pins free, so that the shift paths keep their margin too.
+# the port budgets take as reference pin the register nearest the mean arrival when the constraints are
+# read, so they are read again once the parasitics are in; read before, they took a register 0.97 ns
+# after the extracted mean in run routed-3, where the sign-off command took one 0.15 ns after it. the
+# constraints set the port loads again, which are timed right only from fresh parasitics.
+estimate_parasitics -global_routing
+read_constraints $mode
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
@@ -32,7 +38,7 @@ repair_timing -setup -setup_margin 0.03
 hold_test_pins 0
 repair_timing -hold -hold_margin 0.05
 hold_test_pins 1
-join_fences
+place_band_chains
 detailed_placement
 global_route -end_incremental -congestion_iterations 50
 check_placement -verbose

@@ -26,7 +26,15 @@ foreach {corner scale} {slow 1.0 fast 0.785} {
 }
 
 # constraints of one mode, where any warning means a name that matched nothing
+# a later read_sdc keeps the exceptions of an earlier one, and the sign-off command reads each mode in a
+# session of its own: the exceptions of the last mode read, all from input ports, are reset first. left
+# in place, the functional false hold path from the reset pins hid a shift-mode hold miss of 0.11 ns from
+# the ECO stage in run routed-4.
 proc read_constraints {mode} {
+  # reset_path itself is not defined in this OpenROAD; this is what it does for -from
+  set keys(-from) [all_inputs]
+  set arg_error 0
+  sta::reset_path_cmd [sta::parse_from_arg keys arg_error] {} NULL min_max
   sta::redirect_string_begin
   set failed [catch {read_sdc constraints/$mode.sdc} result]
   set messages [sta::redirect_string_end]
@@ -70,49 +78,85 @@ proc hold_test_pins {held} {
   }
 }
 
-# fences for repair cells
-# repair and hold buffers join no group, so the legalizer puts them outside the fence of the flops they
-# serve, up to 300 um away across the sample band's neighbours. a cell whose loads all lie in one fence
-# joins it, and chains of such cells join one after another.
-proc join_fences {} {
+# sample band chains
+# the port, repair and hold buffers between a sample-bus pin and its stage flop stand in the gap beside the
+# flop, on the pin's side. the band is kept clear by a soft blockage, which the legalizer does not read,
+# and in run routed-3 it put such buffers up to 90 um from their flops, above the band in the west lane;
+# their nets grew to 0.5 pF and setup missed by 2 ns on smp_in. a cell further than 30 um from its flop
+# is set down in the gap, in the chain's order, and the legalizer then finds it a site nearby. returns
+# the cells that were moved.
+proc place_band_chains {} {
   set block [ord::get_db_block]
-  set joined 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-        continue
-      }
-      set groups {}
-      set outside 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        if {[llength [$net getBTerms]] > 0} {
-          set outside 1
-        }
-        foreach load [$net getITerms] {
-          if {[$load getInst] eq $inst} {
-            continue
-          }
-          set group [[$load getInst] getGroup]
-          if {$group eq "NULL"} {
-            set outside 1
-          } else {
-            lappend groups $group
-          }
+  set dbu [$block getDbUnitsPerMicron]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set reach [expr {30 * $dbu}]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^smp_(in|out)} [$bterm getName] -> side]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set chain {}
+    set flop NULL
+    while {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      # towards the flop: the loads of an input's nets, the drivers of an output's
+      set ends {}
+      foreach iterm [$net getITerms] {
+        if {$side eq "in" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          lappend ends $iterm
         }
       }
-      set groups [lsort -unique $groups]
-      if {!$outside && [llength $groups] == 1} {
-        [lindex $groups 0] addInst $inst
-        incr joined
-        set changed 1
+      if {[llength $ends] != 1} {
+        break
+      }
+      set inst [[lindex $ends 0] getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        set flop $inst
+        break
+      }
+      if {[$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL" || [llength [$inst getITerms]] != 4} {
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm [expr {$side eq "in" ? "X" : "A"}]] getNet]
+    }
+    if {$flop eq "NULL" || [llength $chain] == 0} {
+      continue
+    }
+    # chain from the pin to the flop, placed towards the flop
+    lassign [$flop getLocation] flop_x flop_y
+    set far 0
+    foreach inst $chain {
+      lassign [$inst getLocation] x y
+      if {abs($x - $flop_x) + abs($y - $flop_y) > $reach} {
+        set far 1
       }
     }
+    if {!$far} {
+      continue
+    }
+    set width 0
+    foreach inst $chain {
+      incr width [[$inst getMaster] getWidth]
+    }
+    if {$side eq "in"} {
+      set x [expr {$flop_x - $width}]
+    } else {
+      set x [expr {$flop_x + [[$flop getMaster] getWidth]}]
+      set chain [lreverse $chain]
+    }
+    set x [expr {$x / $site * $site}]
+    foreach inst $chain {
+      if {[$inst isFixed]} {
+        continue
+      }
+      $inst setLocation $x $flop_y
+      $inst setOrient [$flop getOrient]
+      $inst setPlacementStatus PLACED
+      lappend moved $inst
+      incr x [[$inst getMaster] getWidth]
+    }
   }
-  puts "cells joining a fence: $joined"
+  puts "sample band chain cells set beside their flops: [llength $moved]"
+  return $moved
 }

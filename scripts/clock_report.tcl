@@ -9,8 +9,16 @@ if {$alone} {
   set ::clock_tree_built 1
   source flow/timing.tcl
   if {[info exists ::env(PARASITICS)]} {
-    foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-      read_spef -corner $corner $::env(PARASITICS)/$name.spef
+    # the constraints again on the extraction, so that the port budgets take the register nearest the
+    # extracted mean as reference, as the sign-off command does; then the extraction again for the port
+    # loads that they set
+    foreach pass {1 2} {
+      foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+        read_spef -corner $corner $::env(PARASITICS)/$name.spef
+      }
+      if {$pass == 1} {
+        read_constraints $mode
+      }
     }
   } else {
     estimate_parasitics -placement
