@@ -79,37 +79,56 @@ if {[llength $before] > 0 || $before_shift < 0 || [dict size $slow_clock_pins] >
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.05
   global_route -start_incremental
+  # one buffer for each group of such pins that lie within 150 um of the group's first pin: with one
+  # buffer for a whole net (run routed-5) the buffer stood between registers 650 um apart and their pins
+  # still had 0.2 ns
   set clock_buffers 0
+  set radius [expr {150 * [$block getDbUnitsPerMicron]}]
   dict for {net pins} $slow_clock_pins {
-    set sum_x 0
-    set sum_y 0
+    set groups {}
     foreach iterm $pins {
       lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $radius} {
+          lset groups $i 1 end+1 $iterm
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list $iterm]]
+      }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_slew_$clock_buffers]
-    set new_net [odb::dbNet_create $block clock_slew_${clock_buffers}_net]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $new_net
+    foreach group $groups {
+      set members [lindex $group 1]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_slew_$clock_buffers]
+      set new_net [odb::dbNet_create $block clock_slew_${clock_buffers}_net]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      incr clock_buffers
     }
-    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
-    incr clock_buffers
   }
   puts "eco: $clock_buffers clock buffers for register pins over the slew limit"
 
-  # slew and capacitance on the extraction. the placement and routing stages repair on estimates, and
-  # run routed-4 left 3 slew and 3 capacitance misses of up to 4% at slow. a failure here is reported
-  # and the stage goes on with the timing repair
-  hold_test_pins 0
-  if {[catch {repair_design -slew_margin 5 -cap_margin 5} message]} {
-    puts "eco: repair_design failed: $message"
-  }
+  # no repair_design here: on the extraction of run routed-5 it added fanout buffers (sg13g2_buf_1
+  # driving 0.25 pF) whose nets the router then made longer than the estimate, and setup fell from
+  # -0.18 to -0.88 ns with 16 slew and 7 capacitance misses
   hold_test_pins 1
   # setup by sizing and pin swaps only. on a routed database rebuffering failed to rebuild nets from
   # their global routes (RSZ-0074), and buffer removal crashed in its slew estimate
