@@ -113,6 +113,42 @@ global router's total. Hold is the worst over modes and corners.
      - 0
      - 0
      - 20.7% at placement by the plan's measure
+   * - clean-1
+     - eade133
+     - ``make signoff`` from a clean checkout
+     - -2.031 sign-off, as routed-3
+     - 12 endpoints, -13.76
+     - -0.114 (func, fast)
+     - 0
+     - 0
+     - every stage database byte-identical to routed-3's
+   * - routed-4
+     - e331dc3, in part
+     - whole sign-off (GDS), with the ECO stage
+     - -0.179 sign-off (-0.685 before the ECO stage)
+     - 3 endpoints, -0.41
+     - -0.111 (shift, fast)
+     - 0
+     - 0
+     - 20.7% at placement by the plan's measure
+   * - routed-5
+     - e331dc3
+     - sign-off up to DRC, stopped
+     - -0.881 sign-off (-0.623 before the ECO stage)
+     - 59 endpoints, -18.37
+     - met
+     - 0
+     - not run
+     - 20.7% at placement by the plan's measure
+   * - routed-6
+     - e331dc3 to routing, cd23446 from the ECO stage
+     - whole sign-off (GDS), with the ECO stage
+     - -0.097 sign-off (-0.623 before the ECO stage)
+     - 4 endpoints, -0.18
+     - +0.049 (func and shift, fast)
+     - 0
+     - 0
+     - 20.7% at placement by the plan's measure
 
 Records:
 
@@ -128,3 +164,7 @@ Records:
    routed-1
    routed-2
    routed-3
+   clean-1
+   routed-4
+   routed-5
+   routed-6
