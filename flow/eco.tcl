@@ -135,6 +135,44 @@ if {[llength $before] > 0 || $before_shift < 0 || [dict size $slow_clock_pins] >
   repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_buffer_removal
   hold_test_pins 0
   repair_timing -hold -hold_margin 0.03
+
+  # hold delay cells on setup misses
+  # in run routed-6 every setup miss ran through one hold buffer, hold14769 (dlygate4sd3_1, 0.877 ns),
+  # on a net shared with the branch that needed the hold delay; a dlygate4sd2_1 there left that branch
+  # 0.17 ns of hold and took setup from -0.335 to -0.024 ns on this stage's timing. each delay cell on a
+  # failing setup path becomes the smallest of the delay cells and buf_2 that keeps 0.08 ns of hold on
+  # every path through it in the functional mode. this runs after the functional hold repair, which
+  # inserted that cell, and ahead of the shift-mode one.
+  hold_test_pins 1
+  set delay_masters {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set delay_insts [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $inst] == 1 && [get_property $inst ref_name] in [lrange $delay_masters 1 end]} {
+        dict set delay_insts [get_full_name $inst] $inst
+      }
+    }
+  }
+  set downsized 0
+  dict for {name inst} $delay_insts {
+    set original [get_property $inst ref_name]
+    set output [get_pins -of_objects $inst -filter "direction==output"]
+    foreach master [lrange $delay_masters 0 [expr {[lsearch $delay_masters $original] - 1}]] {
+      replace_cell $inst $master
+      set through [find_timing_paths -path_delay min -through $output -group_path_count 1]
+      if {[llength $through] > 0 && [get_property [lindex $through 0] slack] >= 0.08} {
+        incr downsized
+        set original ""
+        break
+      }
+    }
+    if {$original ne ""} {
+      replace_cell $inst $original
+    }
+  }
+  puts "eco: [dict size $delay_insts] delay cells on setup misses, $downsized made smaller"
+
   read_constraints shift
   hold_test_pins 0
   repair_timing -hold -hold_margin 0.03
