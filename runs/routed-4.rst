@@ -56,7 +56,7 @@ Result
 
 Port skew passed; DRC (3 of 3), LVS (11 of 11), IR drop and the other checks passed as in *routed-3*.
 The record check failed, since ``runs/signoff.csv`` then held the figures of *routed-3*. The project's
-own scripts were not run on this layout. Worst slack in ns from the command's timing tables:
+own scripts were not run on this layout. Worst slack in ns from the command's timing tables, output setup and hold included:
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,8 @@ own scripts were not run on this layout. Worst slack in ns from the command's ti
      - -0.179
      - +2.006
      - +2.810
-     - +0.215
-     - +0.119
+     - +0.164
+     - +0.083
      - +0.024
    * - shift
      - +32.040

@@ -1,7 +1,7 @@
 routed-6: hold met in both modes, clocks met, four setup endpoints open
 ======================================================================
 
-Run *routed-6* is the layout that the README's figures come from. Its stages up to detailed routing were
+The stages of run *routed-6* up to detailed routing were
 built by ``make signoff`` in a clean checkout of commit ``e331dc3`` at the Makefile's 8 threads (run
 *clean-2*); that run was stopped in its ECO stage, whose script then changed (commit ``cd23446``).
 The stage folder was copied, and ``make gds`` at commit ``cd23446`` redid the ECO stage, fill and
@@ -24,7 +24,7 @@ Result
                      620.8 fF (at most 600), u_il.u_read.capture_half[0].held[124]_reg/Q 307.9 fF (at most 300)
    PASS  clocks      16 of 16 items passed
 
-Worst slack in ns from the command's timing tables:
+Worst slack in ns from the command's timing tables, output setup and hold included:
 
 .. list-table::
    :header-rows: 1
@@ -40,16 +40,16 @@ Worst slack in ns from the command's timing tables:
      - -0.097
      - +2.014
      - +2.830
-     - +0.194
-     - +0.111
-     - +0.049
+     - +0.160
+     - +0.081
+     - +0.037
    * - shift
      - +32.265
      - +35.400
      - +37.113
-     - +0.194
-     - +0.111
-     - +0.049
+     - +0.160
+     - +0.081
+     - +0.037
 
 The ECO stage read, on the command's extraction of the routed database, -0.623 ns of setup, -0.069 ns
 of hold and -0.151 ns of shift-mode hold. 53 cells came out of it with another size (56 resizes), and it

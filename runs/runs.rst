@@ -145,7 +145,16 @@ global router's total. Hold is the worst over modes and corners.
      - whole sign-off (GDS), with the ECO stage
      - -0.097 sign-off (-0.623 before the ECO stage)
      - 4 endpoints, -0.18
-     - +0.049 (func and shift, fast)
+     - +0.037 (func and shift, fast)
+     - 0
+     - 0
+     - 20.7% at placement by the plan's measure
+   * - routed-7
+     - e331dc3 to routing, 5c5ea6b from the ECO stage
+     - whole sign-off (GDS), with the ECO stage
+     - +0.107 sign-off (-0.623 before the ECO stage)
+     - 0
+     - +0.037 (func and shift, fast)
      - 0
      - 0
      - 20.7% at placement by the plan's measure
@@ -168,3 +177,4 @@ Records:
    routed-4
    routed-5
    routed-6
+   routed-7
