@@ -389,6 +389,11 @@ The LEF abstract carries no antenna figures (no ``ANTENNAGATEAREA`` or ``ANTENNA
 antenna check cannot see the gates behind the block's inputs. The chip must protect each net that enters the
 block, for example with an ``sg13g2_antennanp`` diode beside the pin, and its own DRC of the merged GDS is
 the check.
+The kit's antenna deck (``antenna.drc`` in KLayout), run on the block's GDS alone for both revisions (the
+layouts of runs *clean-5* and *release-1*, which run *release-2* rebuilt), marks
+four of them already without the chip's wiring: ``smp_in[15]``, ``smp_in[27]``, ``smp_in[51]`` and
+``smp_in[63]`` each run about 107 um on Metal3 from the west edge to a hold delay cell and reach a cumulative
+ratio of 202.0 to 204.7 against 200. These four need the chip's diode most.
 
 
 Checks on the views
@@ -495,8 +500,8 @@ Not checked on the views:
 * The Liberty views have no power data (no ``pg_pin``, leakage or internal power) and no noise or current
   source models, and there is no view of the scan shift mode.
 * The hand-off SDC was not read by any tool other than OpenROAD and OpenSTA.
-* The changed revision's views were built from run *release-1*'s database and checked by ``make
-  views_check``; ``make views_check_bad`` was run on the base's views only.
+* The changed revision's views were built from run *release-1*'s database (which run *release-2* rebuilt
+  byte for byte; the views were not built again from it) and checked by ``make views_check``; ``make views_check_bad`` was run on the base's views only.
 
 ``make views views_check views_check_bad`` took 8 min 8 s for the base (run *clean-5*'s database), and
 ``make views views_check VIEWS_REVISIONS=eco2`` about 10 minutes for the changed revision, each on a

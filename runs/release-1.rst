@@ -6,6 +6,8 @@ fresh clone, with the Makefile's 8 threads a stage and 6 cores for each ``signof
 with development runs, and then ``signoff run --release`` on each configuration. The clone's stage folder
 started empty. It was brought forward during the run, as the notes below give, and each step names the
 commit it ran at.
+Run *release-2* (``runs/release-2.rst``) repeated the whole release run at one commit without a break, and
+rebuilt every routed database of this run byte for byte.
 
 Steps and times
 ---------------

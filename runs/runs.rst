@@ -248,6 +248,15 @@ global router's total. Hold is the worst over modes and corners.
      - 0
      - 0
      - eco1 238 cells added, eco2 29, none moved
+   * - release-2
+     - eec403f
+     - release 1.0 again in one uninterrupted run at one commit: SIGNOFF PASS on each, databases byte-identical to release-1
+     - base +0.195, eco1 +0.110, eco2 +0.105 sign-off
+     - 0
+     - +0.087, +0.091, +0.031
+     - 0
+     - 0
+     - eco1 238 cells added, eco2 29, none moved
 
 Records:
 
@@ -278,3 +287,4 @@ Records:
    eco1-b
    eco2-a
    release-1
+   release-2

@@ -21,12 +21,20 @@ Release 1.0 holds two revisions of the same block: the **base**, and the **chang
 the two late changes as ECOs on the routed base (MSB-first packing, then the overrun flag). Both keep the
 outline, pins, SRAMs and clock tree of the base.
 
-Run *release-1* (`runs/release-1.rst`) built both revisions from a clean checkout and gave **SIGNOFF PASS** on all three configurations with `make signoff`: the base (`hornbill_bma`, 28 checks), the first change (`hornbill_bma-eco1`, 29 checks) and the changed revision (`hornbill_bma-eco2`, 29 checks), and every project script passed on each. `signoff run --release` then gave **SIGNOFF PASS** on each: base 30 checks, first change 31, changed revision 31. `signoff/pending` is empty. The base's figures below are those of run *clean-5*, whose databases the release run rebuilt byte for byte; the late changes' figures come from the release run's `signoff run`.
+Run *release-2* (`runs/release-2.rst`) built both revisions from a clean checkout of commit `eec403f`, in
+one uninterrupted `make -j3 -k signoff` followed by `signoff run --release` on each configuration, and gave
+**SIGNOFF PASS** on all three configurations with `make signoff`: the base (`hornbill_bma`, 30 checks), the
+first change (`hornbill_bma-eco1`, 31 checks) and the changed revision (`hornbill_bma-eco2`, 31 checks), and
+every project script passed on each. `signoff run --release` then gave **SIGNOFF PASS** on each: base 30
+checks, first change 31, changed revision 31. `signoff/pending` is empty. Each routed database of run
+*release-2* is byte-identical to that of run *release-1* (and the base's to run *clean-5*'s), and every
+figure below came out the same in both runs; the base's are quoted from run *clean-5*, the late changes'
+from run *release-2*.
 
 | target (specification) | base | first change (eco1) | changed revision (eco2) |
 |---|---|---|---|
-| run and commit | *clean-5*, `8c24b26`; again in *release-1* | *release-1*, `23e1cd0` | *release-1*, `4d4b272` |
-| verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
+| run and commit | *clean-5*, `8c24b26`; again in *release-1* and *release-2* | *release-2*, `eec403f` (*release-1* the same) | *release-2*, `eec403f` (*release-1* the same) |
+| verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
 | core clock 8.138 ns, setup in func (slow, typical, fast) | +0.195, +1.997, +2.834 ns | +0.110, +1.999, +2.834 ns | +0.105, +1.961, +2.833 ns |
 | hold in func (slow, typical, fast) | +0.210, +0.159, +0.087 ns | +0.212, +0.162, +0.091 ns | +0.209, +0.130, +0.031 ns |
 | scan shift 50 ns, setup and hold in shift (slow; fast) | +32.246; +0.087 ns | +30.422; +0.091 ns | +30.362; +0.031 ns |
@@ -49,7 +57,7 @@ reg_clk within 0.15 ns of core_clk in both trees; 24,361 cells synthesized at W 
 run *ci-1*) and 34,372 placed instances by the command's count; die 2,606.88 x 1,629.18 um, core 2,587.68 x
 1,614.06 um, 49.3% of the core by the flow's count, standard-cell density 18.4%; 22 clock gates. Bench
 figures come from each run's bench check, which runs the RTL of that revision. Each run is described in
-`runs/` (`runs/clean-5.rst`, `runs/release-1.rst`, `runs/eco1-a.rst`, `runs/eco1-b.rst`,
+`runs/` (`runs/clean-5.rst`, `runs/release-1.rst`, `runs/release-2.rst`, `runs/eco1-a.rst`, `runs/eco1-b.rst`,
 `runs/eco2-a.rst`).
 
 The first change reverses the packer's word and spill as they leave, not each group before the rotate:
@@ -66,12 +74,9 @@ drop, setup and hold in both modes, the flow's timer aligned with the sign-off t
 (`runs/timer-alignment.rst`), the scan shift simulation through all eight chains; both late changes as
 patches (`eco/`), their patched benches, coverage and mutants in CI, their ECO stages (`make eco1`, `make
 eco2`) and sign-off configurations; the hand-off views of both revisions (`make views`, checked against
-flat timing, `doc/integration.rst`).
+flat timing, `doc/integration.rst`); release 1.0's release run, uninterrupted at one commit (run *release-2*).
 
 Open:
-- one uninterrupted `make -j3 -k signoff` and `make -j3 release` at a single commit has not been run: run
-  *release-1* was brought forward during the run (`runs/release-1.rst`), and its second change was built
-  again from its repair stage after the repair rounds were added;
 - margins that sign-off passes but that are thin: port skew at slow 0.488 ns (core_clk) and 0.486 ns
   (reg_clk) in the base, 0.483 and 0.487 ns (first) and 0.485 and 0.476 ns (second) in the changes, against 0.5 ns; the largest capacitance 298.5 fF of 300
   (`place10314/X`) in both changes; the slowest pin at slow 2.471 ns of 2.507 in the first change
@@ -82,8 +87,13 @@ Open:
   caused the second slew miss of run *eco2-a*, which the second change's repair rounds mend. Placing new flops beside their
   logic on a nearby leaf is not done;
 - the repeated repair rounds run on the second change only; the first change was signed off without them;
-- in run *release-1* the `make signoff` runs found no lock to compare (`lock` not applicable), since that
-  clone's folder has none beside it; the `--release` runs, from a clone that has it, compared it and passed.
+- the kit's antenna deck (`antenna.drc`, which `signoff` does not run), run outside the flow on the GDS of the base
+  (run *clean-5*) and of the changed revision (run *release-1*), both as run *release-2* rebuilt them, marks four sample-bus inputs (`smp_in[15]`, `[27]`, `[51]`, `[63]`): each
+  runs about 107 um on Metal3 from its pin to a hold delay cell (`sg13g2_dlygate4sd3_1`) with no diode in
+  the block, at a cumulative ratio of 202.0 to 204.7 against 200. A copy of the deck that counts a diode
+  only from the layer where it joins adds one internal net (`net10958`, 200.2). `signoff`'s antenna check
+  (OpenROAD's `check_antennas`) passes both revisions. The chip is asked to protect every input net
+  (`doc/integration.rst`); diodes beside the block's inputs are not placed.
 
 ## RTL freeze
 
@@ -127,11 +137,12 @@ four-state reset check, the scan shift simulation through every chain of the fin
 with its bad-input case, and the path report (`scripts/path_report.tcl`). The target fails while any check
 or script fails. `make signoff SIGNOFF_ARGS=--record` writes each configuration's rows of
 `runs/signoff.csv`, against which the command's record check holds later runs, and `make -j3 release` then
-runs `signoff run --release` on each configuration. In run *release-1* the base took 2 hours to its GDS, the first
-change 59 minutes (patch, change stage 18 minutes, repair 35) and the second change 1 hour 23 minutes with
-its four repair rounds; each `signoff run` took 51 to 81 minutes, most of it DRC, and each `--release` run
-17 to 22 minutes; the whole release run, 6 hours 33 minutes, on a machine shared with development runs
-(`runs/release-1.rst`).
+runs `signoff run --release` on each configuration (`make release_base`, `release_eco1` and `release_eco2`
+run one each). In run *release-2* the base took 1 hour 26 minutes to its GDS (routing 43 minutes, ECO
+stage 25), the first change 35 minutes after it (patch and change stage 10 minutes, repair 24) and the second
+change 1 hour 10 minutes after the first with its four repair rounds; each `signoff run` took 53 to 62 minutes,
+most of it DRC (52 to 61 minutes), and each `--release` run 16 to 21 minutes; the whole release run, 4 hours 40 minutes, with
+the three configurations side by side as their GDS was ready (`runs/release-2.rst`).
 
 The hand-off views (GDS, abstract LEF, Liberty at each corner, netlist, SPEF at each corner, SDC of each
 mode, routed database) are built by `make views` into `build/views/`, and `make views_check` compares each
