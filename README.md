@@ -118,8 +118,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the design an
 patched tree (`make function`, `function_eco1`, `function_eco2`), the four-state reset check
 (`scripts/xcheck.sh`), synthesis, floorplan, power grid, global placement, scan stitching, repair and
 detailed placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) with its bad-input test,
-and `signoff run --early` on the placed database. It took 13.2 minutes on a clean clone of commit `da0f7e3`, with an empty HOME, while other runs shared
-the machine.
+and `signoff run --early` on the placed database. It took 12.0 minutes on a clean clone of commit `ebf2409`, with an empty HOME (13.2 minutes at `da0f7e3`,
+while other runs shared the machine).
 
 The whole build, outside CI:
 
