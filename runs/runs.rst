@@ -257,6 +257,15 @@ global router's total. Hold is the worst over modes and corners.
      - 0
      - 0
      - eco1 238 cells added, eco2 29, none moved
+   * - rebuild-1
+     - 52daab3
+     - base and first change rebuilt on a replaced machine: SIGNOFF PASS on each, recorded figures unchanged
+     - base +0.195, eco1 +0.110 sign-off
+     - 0
+     - +0.087, +0.091
+     - 0
+     - 0
+     - eco1 238 cells added, none moved
 
 Records:
 
@@ -288,3 +297,4 @@ Records:
    eco2-a
    release-1
    release-2
+   rebuild-1

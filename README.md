@@ -29,7 +29,9 @@ every project script passed on each. `signoff run --release` then gave **SIGNOFF
 checks, first change 31, changed revision 31. `signoff/pending` is empty. Each routed database of run
 *release-2* is byte-identical to that of run *release-1* (and the base's to run *clean-5*'s), and every
 figure below came out the same in both runs; the base's are quoted from run *clean-5*, the late changes'
-from run *release-2*.
+from run *release-2*. Run *rebuild-1* (`runs/rebuild-1.rst`) rebuilt the base and the first change from a clean
+checkout of `52daab3` on a replaced machine: SIGNOFF PASS on both, every recorded figure unchanged; the
+second change and the `--release` runs were not repeated there.
 
 | target (specification) | base | first change (eco1) | changed revision (eco2) |
 |---|---|---|---|
