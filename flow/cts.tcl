@@ -293,7 +293,10 @@ foreach load [dict keys $branches] {
 # global route
 # the clock is timed on a global route from here on. vertical tree segments detour around the table
 # column, which placement estimates missed: on a global route the core_clk mean was 0.23 ns later and
-# its skew 1.2 ns instead of 0.5 ns. the layer adjustments are those of the routing stage.
+# its skew 1.2 ns instead of 0.5 ns. these layer adjustments are the routing stage's from before it gave
+# Metal2 and Metal4 more tracks (0.5 and 0.1) to clear the west lane. the tree was balanced and its SRAM
+# advance set on them, and the late changes patch the base laid out so, so they stay. the clock check
+# measures the advance on the routed extraction.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15

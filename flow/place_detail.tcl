@@ -290,11 +290,11 @@ if {[llength $faults] > 0} {
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
 
-# congestion from a short global route, with the capacity the router will be given
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# congestion from a short global route, with the routing stage's layer adjustments
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.05
 global_route -congestion_iterations 5 -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
