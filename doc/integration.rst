@@ -66,7 +66,9 @@ gives the full rules.
        ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the core leaves reset. A partly filled output
        word is lost. The tables and the interleaver memories keep their contents. The register port keeps its
        register values but accepts no new transfer from the fifth ``reg_clk`` edge after the pin falls until
-       the core has left reset, and a table command that was accepted and not completed ends with SLVERR.
+       the core has left reset. A table command that was accepted and not completed ends with SLVERR, and
+       its access is then made in full or not at all; a command whose access the core completed before the
+       reset reached the register port ends with OKAY.
    * - ``reg_rst_n``
      - The registers return to their reset values, the register port accepts nothing, and a response in
        progress is abandoned. A table access that has not yet been made is dropped. The streams and running
@@ -74,7 +76,8 @@ gives the full rules.
    * - either
      - ``smp_out`` keeps following ``smp_in`` two cycles later, because the sample bus registers have no reset.
 
-A transfer offered in the first cycle after a reset ends is accepted once the port is ready.
+A transfer offered in the first cycle after a reset ends is accepted by the fifth edge of the port's clock
+after the rise, and completes normally.
 
 
 Port budgets
@@ -243,6 +246,8 @@ its cells. In the whole sign-off of run *clean-5* it gave a worst drop of 0.19% 
 crossings and VSS at 550. The block therefore uses 0.22% of the 3% on the worse rail, and the chip's own drop,
 from its supply to the crossings, must stay within the remaining 2.78% (33.4 mV).
 
+The block contains no decoupling cells, so the chip's decoupling must cover its switching current.
+
 
 Scan
 ----
@@ -279,8 +284,8 @@ accepted together, and the port handles one write and one read at a time. An unm
 address gets SLVERR.
 
 A write to ``TABLE_COMMAND`` that starts a table access gets its write response only when the access is made.
-That is within a few cycles for an idle table, but behind a running block that reads the same table it can
-take as long as one run of operation reads (*Interface*, section "Tables"). An interconnect timeout on the
+For an idle table that is within five ``reg_clk`` cycles of the command's acceptance, but behind a running
+block that reads the same table it can take as long as one run of operation reads (*Interface*, section "Tables"). An interconnect timeout on the
 register path must allow for this.
 
 

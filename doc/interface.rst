@@ -142,7 +142,8 @@ A reset of one domain alone resets that domain only, with the following rules.
      - The register port accepts no transfer from the fifth ``reg_clk`` edge after ``core_rst_n``
        falls until the core has left reset: ``s_axil_awready``, ``s_axil_wready`` and
        ``s_axil_arready`` stay low. A table command accepted before then and not yet complete ends
-       with SLVERR. Its table access is either made in full or not at all, and no other entry
+       with SLVERR, and its access is then made in full or not at all; a command whose access the
+       core completed before the reset reached the register port ends with OKAY. No other entry
        changes. Responses already owed are still given. The register values are kept.
    * - ``reg_rst_n`` low
      - The registers return to their reset values, the register port accepts nothing, and a
@@ -150,7 +151,8 @@ A reset of one domain alone resets that domain only, with the following rules.
        Streams and running operations are not affected.
    * - ``core_rst_n`` or ``reg_rst_n`` rises
      - The domain leaves reset within four edges of its clock. A transfer offered in the first
-       cycle after the rise is accepted once the port is ready, and completes normally.
+       cycle after the rise is accepted by the fifth edge of the port's clock after the rise, and
+       completes normally.
    * - either reset
      - ``smp_out`` keeps following ``smp_in``. The sample bus registers have no reset.
 
@@ -318,13 +320,21 @@ interleave read runs alongside the blocks that follow it:
 Without back-pressure, the block accepts one data beat each cycle for puncture, extract/insert and
 reserved operations, *W* input bits a cycle for scramble and encode with one or two generators, and
 min(*W*, 21) input bits a cycle for encode with three generators, where *W* is the shift-XOR window
-(``FEATURES``, 32 in this design: one beat every two cycles). Interleave write accepts at least 32 bits
-a cycle on average and interleave read sends 32 bits a cycle. The first data beat of a block is
-accepted once the tables that the block reads have delivered, up to five cycles after its header. The
-header of a block that produces output is not accepted while an interleave read runs, or while the
-output groups of the previous block are still in the pipeline, which costs at most a few cycles. A
-6,144-bit rate-1/2 encode takes at most 200 cycles from the header transfer to the transfer of the
-last output beat, both counted.
+(``FEATURES``, 32 in this design: one beat every two cycles). A flushed block whose last group also
+completes a word holds the pipeline for one cycle while its second word leaves, and a reserved or
+interleave write block right behind it loses that cycle. Interleave write accepts at least 32 bits a
+cycle on average. Interleave read sends 32 bits a cycle, and sends the word that holds its last bit
+*R* + 8 cycles after it starts. The first data beat of a block is accepted once the tables that the
+block reads have delivered, up to five cycles after its header, and one more when a table command is
+granted at that header. The header of a block that produces output is not accepted while an
+interleave read runs, or while output groups of a previous block of the other kind (scramble and
+encode, or puncture and extract/insert) are still in the pipeline, which costs at most a few cycles.
+The first-beat figures above hold for every block. A 6,144-bit
+rate-1/2 encode takes at most 6,144/*W* + 8 cycles (200 at *W* = 32) from the header transfer to the
+transfer of the last output beat, both counted. Behind an interleave write the header can be
+transferred while the write's last beat still waits for the rows before it to be stored. The first
+data beat then comes up to three cycles later, or six for an interleave write behind another, and the
+6,144-bit encode takes up to three cycles more.
 
 Latency is counted in ``core_clk`` edges from the transfer of an input beat to the transfer of the
 output beat that holds the last output bit of that beat, with ``m_axis_tready`` high and the input
@@ -396,8 +406,8 @@ honour ``s_axil_wstrb`` byte by byte. A write to a read-only register is ignored
      - ``STATUS``
      - RO
      - 0
-     - bit 0 is reserved for the interleaver overrun flag and reads zero; bit 1 ``TABLE_BUSY``, a
-       table command is in progress; other bits zero
+     - bit 0 is reserved for the interleaver overrun flag and reads zero; bit 1 ``TABLE_BUSY``, set
+       from the acceptance of a table command until its write response is offered; other bits zero
    * - 0x10
      - ``TABLE_SELECT``
      - RW
@@ -437,7 +447,8 @@ Table commands meet the running operations as follows:
    * - case
      - outcome
    * - the table is idle
-     - the access is made within 8 ``core_clk`` cycles
+     - the access is made within 8 ``core_clk`` cycles, and the write response follows within five
+       ``reg_clk`` cycles of the command's acceptance
    * - a block reads the same table, or, for a read of ``T_POS``, ``T_PUNC`` or ``T_POLY``, another
        of these three
      - the access is made in the first cycle in which the operation does not read; every cycle
@@ -446,7 +457,7 @@ Table commands meet the running operations as follows:
    * - back-to-back blocks on the same table
      - the access is made at the latest at the next header, before the block's first read
    * - the core enters reset
-     - the command ends with SLVERR; an access that the core granted before its reset took effect
-       is complete, otherwise none is made
+     - the command ends with SLVERR, and its access is then made in full or not at all; a command
+       whose access the core completed before the reset reached the register port ends with OKAY
    * - ``reg_rst_n`` is asserted
      - the command is abandoned; the access is either made or not made

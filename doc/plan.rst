@@ -128,8 +128,8 @@ section "Clocks and resets". It rests on four rules:
 
 - The core reset also clears the ready and request flops of the register port, through
   ``u_core_reset_reg``, so that no transfer is accepted while the core is in reset. A table command already
-  accepted is answered with SLVERR. Its access is complete if the core granted it before the reset acted,
-  and is otherwise not made.
+  accepted ends with SLVERR, and its access is then made in full or not at all; a command whose access the
+  core completed before the reset reached the register port ends with OKAY.
 - The register reset, through ``u_reg_reset_core``, drops a pending request and its acknowledge in the core.
   The core copies the request's entry, table and data into core flops when it takes the request, so a
   register reset during the access cannot change what the SRAM sees.
@@ -488,8 +488,8 @@ The read side fetches at least 32 bits in each read cycle, for all R in range:
   R/(m + 1) bits a cycle, and 64m + r > 32(m + 1) holds for all m >= 1, and for m = 0 because R > 32.
 - For 16 <= R <= 32, one read cycle gives a column pair, 2R >= 32 bits.
 
-The drain buffer therefore sends 32 bits each cycle after its first group, and a read of R rows takes
-R cycles plus the pipeline. The write side, at 46.5 bits a cycle, needs no such argument.
+The drain buffer therefore sends 32 bits each cycle after its first group, and a read of R rows sends the
+word that holds its last bit R + 8 cycles after it starts. The write side, at 46.5 bits a cycle, needs no such argument.
 
 An interleave read runs alongside the blocks that follow it. Write headers and their beats pass, which is the
 ping-pong order with both directions at 32 bits a cycle. A header of a block that produces output, and a

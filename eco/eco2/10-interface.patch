@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index bca1694..7658651 100644
+index f121c64..c097894 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -314,9 +314,10 @@ interleave read runs alongside the blocks that follow it:
+@@ -317,9 +317,10 @@ interleave read runs alongside the blocks that follow it:
     * - interleave read header while a read runs
       - waits until the running read has placed its last bit
     * - interleave write of the half that a running read reads
@@ -16,21 +16,22 @@ index bca1694..7658651 100644
     * - back-to-back blocks without ``flush``
       - the second block's bits continue the first block's word
     * - a block after a flushed block
-@@ -404,10 +405,10 @@ honour ``s_axil_wstrb`` byte by byte. A write to a read-only register is ignored
+@@ -416,10 +417,11 @@ honour ``s_axil_wstrb`` byte by byte. A write to a read-only register is ignored
       - bit 0 ``MSB_FIRST``, the packing order (0 LSB-first, 1 MSB-first); other bits read zero
     * - 0x0C
       - ``STATUS``
 -     - RO
 +     - RW1C
       - 0
--     - bit 0 is reserved for the interleaver overrun flag and reads zero; bit 1 ``TABLE_BUSY``, a
--       table command is in progress; other bits zero
-+     - bit 0 ``OVERRUN``, sticky, cleared by writing 1 (see *Overrun flag*); bit 1 ``TABLE_BUSY``, a
-+       table command is in progress, read-only; other bits zero
+-     - bit 0 is reserved for the interleaver overrun flag and reads zero; bit 1 ``TABLE_BUSY``, set
+-       from the acceptance of a table command until its write response is offered; other bits zero
++     - bit 0 ``OVERRUN``, sticky, cleared by writing 1 (see *Overrun flag*); bit 1 ``TABLE_BUSY``, set
++       from the acceptance of a table command until its write response is offered, read-only; other
++       bits zero
     * - 0x10
       - ``TABLE_SELECT``
       - RW
-@@ -438,6 +439,27 @@ or that ``TABLE_DATA0`` and ``TABLE_DATA1`` hold it. A command with neither bit
+@@ -450,6 +452,27 @@ or that ``TABLE_DATA0`` and ``TABLE_DATA1`` hold it. A command with neither bit
  While a command is in progress no other write is accepted; reads are, and a read of a ``TABLE_DATA``
  register during a read command returns the old or the new value.
  
