@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place scan place_detail cts route eco finish gds check check_bad early function xcheck scan_shift scan_shift_bad clock_check clock_check_bad path_report ci power_sources signoff signoff_base release release_base release_eco1 release_eco2 clean FORCE
+.PHONY: all synth floorplan pdn place scan place_detail cts route eco finish gds check check_bad early function xcheck clock_gating clock_gating_test scan_shift scan_shift_bad clock_check clock_check_bad path_report ci power_sources signoff signoff_base release release_base release_eco1 release_eco2 clean FORCE
 
 all: place_detail
 
@@ -155,6 +155,17 @@ function:
 xcheck:
 	XCHECK_DIR=build/xcheck scripts/xcheck.sh
 
+# flop bits behind a clock gate, and enabled banks that no gate serves, in the base and both changes
+clock_gating:
+	python3 scripts/clock_gating.py .
+	for change in eco1 eco2; do \
+	  scripts/eco_tree.sh $$change build/clock_gating/$$change > /dev/null && \
+	  python3 scripts/clock_gating.py build/clock_gating/$$change || exit 1; \
+	done
+
+clock_gating_test:
+	tests/cases/clock_gating_test.sh
+
 # scan shift through every chain of the final layout, and the same check on broken chains
 scan_shift: $(FLOW)/6_final.odb
 	SCAN_SHIFT_DIR=build/scan_shift CHAINS=$(FLOW)/4_scan_chains.txt scripts/scan_shift.sh $(FLOW)/6_final.odb
@@ -178,7 +189,7 @@ path_report: $(FLOW)/6_final.odb
 clock_check_bad: $(FLOW)/4_placed.odb
 	tests/cases/clock_check_bad.sh $(FLOW)/4_placed.odb
 
-ci: function function_eco1 function_eco2 xcheck place_detail check check_bad early
+ci: function function_eco1 function_eco2 xcheck clock_gating clock_gating_test place_detail check check_bad early
 
 # feed points for the drop analysis, where the chip's straps are assumed to cross the supply pins
 power_sources: $(FLOW)/3_pdn.odb

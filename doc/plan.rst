@@ -620,7 +620,12 @@ On the extraction of runs *routed-6* and *routed-7* the column nets of four SRAM
 that estimate, and their pins came out only 0.71 to 0.73 ns ahead, so the ECO stage trims each SRAM branch
 more than 0.08 ns short of 0.90 ns on the sign-off extraction, making its delay cells smaller one step at a
 time. Clock gates are ``sg13g2_slgcp_1`` cells behind
-``bma_clock_gate``, one for each register bank with an enable, with the test enable tied to ``test_mode``.
+``bma_clock_gate``, with the test enable tied to ``test_mode``. There are 22 of them, for the eight table data
+bytes and the read data of the register port, and for the gather slots, capture, chunk, buffer and group
+registers of the interleaver, and they clock 1,088 flop bits. The other 1,904 flop bits with a load enable,
+among them the extract/insert counts, the sequencer's mask queue, the stream port's skid and beat registers
+and the tables' access copy, hold their value through a multiplexer and are clocked every cycle, so clock
+gating falls short of the specification's "throughout" (``make clock_gating`` gives the counts).
 
 Every flop is a scan flop. There are eight chains, stitched by location after global placement:
 

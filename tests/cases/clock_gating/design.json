@@ -1,0 +1,1 @@
+{"top": "gating_case", "files": ["rtl/gating_case.sv"], "inc": []}
