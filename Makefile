@@ -19,7 +19,7 @@ OPENROAD := openroad -no_init -exit -threads $(THREADS)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TIMING := flow/timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan pdn place scan place_detail cts route eco finish gds check check_bad early function xcheck clock_gating clock_gating_test scan_shift scan_shift_bad clock_check clock_check_bad path_report ci power_sources signoff signoff_base release release_base release_eco1 release_eco2 clean FORCE
+.PHONY: all synth floorplan pdn place scan place_detail cts route eco finish gds check check_bad early function xcheck clock_gating clock_gating_test scan_shift scan_shift_bad clock_check clock_check_bad path_report crossing_slack ci power_sources signoff signoff_base release release_base release_eco1 release_eco2 clean FORCE
 
 all: place_detail
 
@@ -186,6 +186,17 @@ path_report: $(FLOW)/6_final.odb
 	  env IN=$(FLOW)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/hornbill_bma/parasitics $(OPENROAD) scripts/path_report.tcl
 	sed -n '/^20 worst setup paths/,$$p' $(LOGS)/path_report.log | tee $(REPORTS)/path_report.txt
 
+# worst slack of the paths between the two clocks at each corner, and the pin skew that it allows
+CROSSING_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+crossing_slack: $(FLOW)/6_final.odb
+	for corner in $(CROSSING_CORNERS); do \
+	  scripts/stage.sh $(LOGS)/crossing_slack_$$corner.log \
+	    env IN=$(FLOW)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/hornbill_bma/parasitics CORNER=$$corner \
+	    $(OPENROAD) scripts/crossing_slack.tcl || exit 1; \
+	done
+	grep -h -e '^crossing' -e '^skew' $(foreach corner,$(CROSSING_CORNERS),$(LOGS)/crossing_slack_$(corner).log) \
+	  | tee $(REPORTS)/crossing_slack.txt
+
 clock_check_bad: $(FLOW)/4_placed.odb
 	tests/cases/clock_check_bad.sh $(FLOW)/4_placed.odb
 
@@ -212,6 +223,7 @@ signoff_base: $(FLOW)/6_final.gds
 	$(MAKE) clock_check || status=1; \
 	$(MAKE) clock_check_bad || status=1; \
 	$(MAKE) path_report || status=1; \
+	$(MAKE) crossing_slack || status=1; \
 	exit $$status
 
 # the release bars on each configuration, after make signoff: nothing may be open

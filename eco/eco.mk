@@ -23,7 +23,7 @@ $(ECO2)/%: before := $(ECO1)
 $(ECO2)/%: patch_options :=
 
 .PHONY: eco1 eco2 eco1_check eco2_check eco1_scan_shift eco2_scan_shift eco1_xcheck eco2_xcheck \
-  eco1_clock_check eco2_clock_check eco1_path_report eco2_path_report eco1_signoff eco2_signoff
+  eco1_clock_check eco2_clock_check eco1_path_report eco2_path_report eco1_crossing_slack eco2_crossing_slack eco1_signoff eco2_signoff
 
 eco1: $(ECO1)/6_final.gds
 eco2: $(ECO2)/6_final.gds
@@ -162,6 +162,22 @@ eco1_path_report eco2_path_report:
 	  env IN=$(folder)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/hornbill_bma_$(change)/parasitics $(ECO_OPENROAD) scripts/path_report.tcl
 	sed -n '/^20 worst setup paths/,$$p' $(folder)/logs/path_report.log | tee $(folder)/reports/path_report.txt
 
+# paths between the two clocks, as for the base
+eco1_crossing_slack: $(ECO1)/6_final.odb
+eco2_crossing_slack: $(ECO2)/6_final.odb
+eco1_crossing_slack: folder := $(ECO1)
+eco2_crossing_slack: folder := $(ECO2)
+eco1_crossing_slack: change := eco1
+eco2_crossing_slack: change := eco2
+eco1_crossing_slack eco2_crossing_slack:
+	for corner in $(CROSSING_CORNERS); do \
+	  scripts/stage.sh $(folder)/logs/crossing_slack_$$corner.log \
+	    env IN=$(folder)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/hornbill_bma_$(change)/parasitics CORNER=$$corner \
+	    $(ECO_OPENROAD) scripts/crossing_slack.tcl || exit 1; \
+	done
+	grep -h -e '^crossing' -e '^skew' $(foreach corner,$(CROSSING_CORNERS),$(folder)/logs/crossing_slack_$(corner).log) \
+	  | tee $(folder)/reports/crossing_slack.txt
+
 # whole sign-off of each change, with the project's own checks
 eco1_signoff: $(ECO1)/6_final.gds
 eco1_signoff: start := $(FLOW)/6_final.odb
@@ -176,4 +192,5 @@ eco1_signoff eco2_signoff:
 	$(MAKE) $(change)_scan_shift || status=1; \
 	$(MAKE) $(change)_clock_check || status=1; \
 	$(MAKE) $(change)_path_report || status=1; \
+	$(MAKE) $(change)_crossing_slack || status=1; \
 	exit $$status
