@@ -33,7 +33,32 @@ Clocks
 The block times paths between the two domains as ordinary synchronous paths of one ``core_clk`` period and
 has no synchronizer on them. Its two clock trees are balanced against each other, so the chip must deliver
 the two clocks to the pins with their rising edges aligned. Any skew between the two pins adds directly to
-the setup and hold of the crossing paths.
+the setup and hold of the crossing paths. From ``reg_clk`` to ``core_clk`` they carry the table request and
+its data, and in the changed revision ``msb_first``. From ``core_clk`` to ``reg_clk`` they carry the table
+acknowledge and read data, and in the changed revision the overrun pulse. Their worst slack in run
+*release-3* allows the skew below between the two pins, the same in both revisions. It was measured on each
+routed database with the sign-off extraction and the functional constraints, after the 0.25 ns setup and
+0.05 ns hold uncertainty (``make crossing_slack``), and hold slack sets every figure.
+
+.. list-table:: Skew allowed between the clock pins
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - corner
+     - ``reg_clk`` later than ``core_clk``
+     - ``reg_clk`` earlier than ``core_clk``
+   * - slow (1.08 V, 125 C)
+     - 0.702 ns
+     - 0.685 ns
+   * - typical (1.20 V, 25 C)
+     - 0.420 ns
+     - 0.402 ns
+   * - fast (1.32 V, -40 C)
+     - 0.254 ns
+     - 0.249 ns
+
+The Liberty views carry none of these paths, so a chip timed with them cannot see a miss. The chip must hold
+the skew between the two pins within these figures, or time the block flat from the netlist and SPEF views.
 
 Every port budget below counts from the mean clock arrival at the block's registers, not from the clock
 pin. The Liberty views give the insertion delay of each clock pin, and a chip register that drives or

@@ -266,6 +266,15 @@ global router's total. Hold is the worst over modes and corners.
      - 0
      - 0
      - eco1 238 cells added, none moved
+   * - release-3
+     - 6b9b182
+     - release 1.0 rebuilt whole on a replaced machine: SIGNOFF PASS on each with make signoff and --release, recorded figures unchanged
+     - base +0.195, eco1 +0.110, eco2 +0.105 sign-off
+     - 0
+     - +0.087, +0.091, +0.031
+     - 0
+     - 0
+     - eco1 238 cells added, eco2 29, none moved
 
 Records:
 
@@ -298,3 +307,4 @@ Records:
    release-1
    release-2
    rebuild-1
+   release-3

@@ -21,21 +21,21 @@ Release 1.0 holds two revisions of the same block: the **base**, and the **chang
 the two late changes as ECOs on the routed base (MSB-first packing, then the overrun flag). Both keep the
 outline, pins, SRAMs and clock tree of the base.
 
-Run *release-2* (`runs/release-2.rst`) built both revisions from a clean checkout of commit `eec403f`, in
-one uninterrupted `make -j3 -k signoff` followed by `signoff run --release` on each configuration, and gave
-**SIGNOFF PASS** on all three configurations with `make signoff`: the base (`hornbill_bma`, 30 checks), the
-first change (`hornbill_bma-eco1`, 31 checks) and the changed revision (`hornbill_bma-eco2`, 31 checks), and
-every project script passed on each. `signoff run --release` then gave **SIGNOFF PASS** on each: base 30
-checks, first change 31, changed revision 31. `signoff/pending` is empty. Each routed database of run
-*release-2* is byte-identical to that of run *release-1* (and the base's to run *clean-5*'s), and every
-figure below came out the same in both runs; the base's are quoted from run *clean-5*, the late changes'
-from run *release-2*. Run *rebuild-1* (`runs/rebuild-1.rst`) rebuilt the base and the first change from a clean
-checkout of `52daab3` on a replaced machine: SIGNOFF PASS on both, every recorded figure unchanged; the
-second change and the `--release` runs were not repeated there.
+Run *release-3* (`runs/release-3.rst`) rebuilt both revisions from a clean checkout of commit `6b9b182`
+with an empty stage folder, in one uninterrupted `make -j3 -k signoff` followed by `make -j3 release`, and
+gave **SIGNOFF PASS** on all three configurations with `make signoff`: the base (`hornbill_bma`, 30 checks),
+the first change (`hornbill_bma-eco1`, 31 checks) and the changed revision (`hornbill_bma-eco2`, 31 checks),
+and every project script passed on each. `signoff run --release` then gave **SIGNOFF PASS** on each. Its
+routed databases of the base and the first change have the MD5 sums of run *rebuild-1*, and its figures are
+those below, which runs *clean-5* (base) and *release-2* (`runs/release-2.rst`, commit `eec403f`, the late
+changes) gave first. The commits after `6b9b182` change documents, CI targets and reports, and no input of a
+layout stage, but `eco/eco.mk` hashes the whole tree, so `make signoff` at them redoes the late changes'
+stages; that was not run. `signoff/pending` holds one row of the project's own, the clock gating miss
+below, which no check of `signoff` covers.
 
 | target (specification) | base | first change (eco1) | changed revision (eco2) |
 |---|---|---|---|
-| run and commit | *clean-5*, `8c24b26`; again in *release-1* and *release-2* | *release-2*, `eec403f` (*release-1* the same) | *release-2*, `eec403f` (*release-1* the same) |
+| run and commit | *clean-5*, `8c24b26`; again in *release-1*, *release-2* and *release-3* (`6b9b182`) | *release-2*, `eec403f`; again in *release-1* and *release-3* | *release-2*, `eec403f`; again in *release-1* and *release-3* |
 | verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
 | core clock 8.138 ns, setup in func (slow, typical, fast) | +0.195, +1.997, +2.834 ns | +0.110, +1.999, +2.834 ns | +0.105, +1.961, +2.833 ns |
 | hold in func (slow, typical, fast) | +0.210, +0.159, +0.087 ns | +0.212, +0.162, +0.091 ns | +0.209, +0.130, +0.031 ns |
@@ -50,6 +50,7 @@ second change and the `--release` runs were not repeated there.
 | die at most 4,545,000 um2, outline 1.6:1 | 4,247,077 um2, 1.600:1 | same | same |
 | static IR drop 3% per rail | 0.22% (2.61 mV) | 0.22% (2.61 mV) | 0.22% (2.61 mV) |
 | DRC and LVS | 0 markers, 11 of 11 | 0 markers, 11 of 11 | 0 markers, 11 of 11 |
+| clock gating throughout | miss: 1,088 of the 2,992 flop bits with a load enable are behind the 22 gates (`make clock_gating`) | same | same |
 | full scan: chains within 10% | 8 chains, 575 or 576 flops on core_clk, 119 on reg_clk | 7 x 576 on core_clk, 120 on reg_clk | 576, 576, 576, 578, 576, 576, 576 on core_clk, 121 on reg_clk |
 | power on the workload (not a limit) | 41.9 mW | 42.1 mW | 42.1 mW |
 
@@ -59,8 +60,8 @@ reg_clk within 0.15 ns of core_clk in both trees; 24,361 cells synthesized at W 
 run *ci-1*) and 34,372 placed instances by the command's count; die 2,606.88 x 1,629.18 um, core 2,587.68 x
 1,614.06 um, 49.3% of the core by the flow's count, standard-cell density 18.4%; 22 clock gates. Bench
 figures come from each run's bench check, which runs the RTL of that revision. Each run is described in
-`runs/` (`runs/clean-5.rst`, `runs/release-1.rst`, `runs/release-2.rst`, `runs/eco1-a.rst`, `runs/eco1-b.rst`,
-`runs/eco2-a.rst`).
+`runs/` (`runs/clean-5.rst`, `runs/release-1.rst`, `runs/release-2.rst`, `runs/release-3.rst`,
+`runs/eco1-a.rst`, `runs/eco1-b.rst`, `runs/eco2-a.rst`).
 
 The first change reverses the packer's word and spill as they leave, not each group before the rotate:
 on the routed base the group reversal needed 394 cells and left the fill-pointer paths 0.501 ns (run
@@ -76,9 +77,20 @@ drop, setup and hold in both modes, the flow's timer aligned with the sign-off t
 (`runs/timer-alignment.rst`), the scan shift simulation through all eight chains; both late changes as
 patches (`eco/`), their patched benches, coverage and mutants in CI, their ECO stages (`make eco1`, `make
 eco2`) and sign-off configurations; the hand-off views of both revisions (`make views`, checked against
-flat timing, `doc/integration.rst`); release 1.0's release run, uninterrupted at one commit (run *release-2*).
+flat timing, `doc/integration.rst`); the slack of the paths between the two clocks and the pin skew that it
+allows at each corner (`make crossing_slack`, *Integration notes*, section "Clocks", from run *release-3*);
+release 1.0's release run, uninterrupted at one commit (run *release-2*), and its whole rebuild on a replaced
+machine (run *release-3*).
 
 Open:
+- clock gating falls short of the specification's "throughout". The 22 gates clock 1,088 flop bits (the
+  register port's table data and read data, the interleaver's gather, capture, chunk, buffer and group
+  registers), and 1,904 flop bits with a load enable have no gate and hold their value through a multiplexer,
+  among them the extract/insert counts, the sequencer's mask queue, the stream port's skid and beat
+  registers and the tables' access copy. The counts come from `make clock_gating` on the RTL of each revision
+  and are the same in all three, and the miss stands in `signoff/pending` as a row of the project's own, which
+  no check of `signoff` covers. Gating these banks would change the frozen base RTL and need a new layout of
+  the base and of both changes;
 - margins that sign-off passes but that are thin: port skew at slow 0.488 ns (core_clk) and 0.486 ns
   (reg_clk) in the base, 0.483 and 0.487 ns (first) and 0.485 and 0.476 ns (second) in the changes, against 0.5 ns; the largest capacitance 298.5 fF of 300
   (`place10314/X`) in both changes; the slowest pin at slow 2.471 ns of 2.507 in the first change
@@ -118,7 +130,8 @@ The test command, also run by CI:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the design and on each late change's
 patched tree (`make function`, `function_eco1`, `function_eco2`), the four-state reset check
-(`scripts/xcheck.sh`), synthesis, floorplan, power grid, global placement, scan stitching, repair and
+(`scripts/xcheck.sh`), the count of gated and ungated flop bits on each revision (`make clock_gating`,
+`scripts/clock_gating.py`) with its test, synthesis, floorplan, power grid, global placement, scan stitching, repair and
 detailed placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) with its bad-input test,
 and `signoff run --early` on the placed database. It took 12.0 minutes on a clean clone of commit `ebf2409`, with an empty HOME (13.2 minutes at `da0f7e3`,
 while other runs shared the machine).
@@ -136,7 +149,8 @@ and GDS), and runs `signoff run` on each of the three configurations (`signoff/h
 project's own scripts on that revision: the floorplan and scan check (`scripts/check_floorplan.tcl`), the
 four-state reset check, the scan shift simulation through every chain of the final netlist
 (`scripts/scan_shift.sh`), the clock check on the sign-off extraction (`scripts/clock_report.tcl`), each
-with its bad-input case, and the path report (`scripts/path_report.tcl`). The target fails while any check
+with its bad-input case, the path report (`scripts/path_report.tcl`) and the slack of the paths between
+the two clocks at each corner (`scripts/crossing_slack.tcl`). The target fails while any check
 or script fails. `make signoff SIGNOFF_ARGS=--record` writes each configuration's rows of
 `runs/signoff.csv`, against which the command's record check holds later runs, and `make -j3 release` then
 runs `signoff run --release` on each configuration (`make release_base`, `release_eco1` and `release_eco2`
