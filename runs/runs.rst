@@ -275,6 +275,15 @@ global router's total. Hold is the worst over modes and corners.
      - 0
      - 0
      - eco1 238 cells added, eco2 29, none moved
+   * - release-4
+     - fbd5725
+     - release-3 repeated at the commit of the corrected documents: SIGNOFF PASS on each with make signoff and --release, databases identical to release-3
+     - base +0.195, eco1 +0.110, eco2 +0.105 sign-off
+     - 0
+     - +0.087, +0.091, +0.031
+     - 0
+     - 0
+     - eco1 238 cells added, eco2 29, none moved
 
 Records:
 
@@ -308,3 +317,4 @@ Records:
    release-2
    rebuild-1
    release-3
+   release-4

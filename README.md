@@ -21,21 +21,21 @@ Release 1.0 holds two revisions of the same block: the **base**, and the **chang
 the two late changes as ECOs on the routed base (MSB-first packing, then the overrun flag). Both keep the
 outline, pins, SRAMs and clock tree of the base.
 
-Run *release-3* (`runs/release-3.rst`) rebuilt both revisions from a clean checkout of commit `6b9b182`
-with an empty stage folder, in one uninterrupted `make -j3 -k signoff` followed by `make -j3 release`, and
-gave **SIGNOFF PASS** on all three configurations with `make signoff`: the base (`hornbill_bma`, 30 checks),
-the first change (`hornbill_bma-eco1`, 31 checks) and the changed revision (`hornbill_bma-eco2`, 31 checks),
-and every project script passed on each. `signoff run --release` then gave **SIGNOFF PASS** on each. Its
-routed databases of the base and the first change have the MD5 sums of run *rebuild-1*, and its figures are
-those below, which runs *clean-5* (base) and *release-2* (`runs/release-2.rst`, commit `eec403f`, the late
-changes) gave first. The commits after `6b9b182` change documents, CI targets and reports, and no input of a
-layout stage, but `eco/eco.mk` hashes the whole tree, so `make signoff` at them redoes the late changes'
-stages; that was not run. `signoff/pending` holds one row of the project's own, the clock gating miss
-below, which no check of `signoff` covers.
+Run *release-4* (`runs/release-4.rst`) rebuilt both revisions from a clean checkout of commit `fbd5725`
+with an empty stage folder, in one uninterrupted `make -j3 -k signoff` followed by `make -j3 release` (1 hour
+49 minutes), and gave **SIGNOFF PASS** on all three configurations with `make signoff`: the base
+(`hornbill_bma`, 30 checks), the first change (`hornbill_bma-eco1`, 31 checks) and the changed revision
+(`hornbill_bma-eco2`, 31 checks), and every project script passed on each. `signoff run --release` then gave
+**SIGNOFF PASS** on each. Its routed databases are byte for byte those of run *release-3* (`runs/release-3.rst`,
+commit `6b9b182`), and those of the base and the first change also those of run *rebuild-1*, so its figures
+are those below, which runs *clean-5* (base) and *release-2* (`runs/release-2.rst`, commit `eec403f`, the
+late changes) gave first. The commit after `fbd5725` only records this run, in the README and `runs/`.
+`signoff/pending` holds one row of the project's own, the clock gating miss below, which no check of
+`signoff` covers.
 
 | target (specification) | base | first change (eco1) | changed revision (eco2) |
 |---|---|---|---|
-| run and commit | *clean-5*, `8c24b26`; again in *release-1*, *release-2* and *release-3* (`6b9b182`) | *release-2*, `eec403f`; again in *release-1* and *release-3* | *release-2*, `eec403f`; again in *release-1* and *release-3* |
+| run and commit | *clean-5*, `8c24b26`; again in *release-1*, *release-2*, *release-3* and *release-4* (`fbd5725`) | *release-2*, `eec403f`; again in *release-1*, *release-3* and *release-4* | *release-2*, `eec403f`; again in *release-1*, *release-3* and *release-4* |
 | verdict of `signoff run` | SIGNOFF PASS | SIGNOFF PASS (31 checks) | SIGNOFF PASS (31 checks) |
 | core clock 8.138 ns, setup in func (slow, typical, fast) | +0.195, +1.997, +2.834 ns | +0.110, +1.999, +2.834 ns | +0.105, +1.961, +2.833 ns |
 | hold in func (slow, typical, fast) | +0.210, +0.159, +0.087 ns | +0.212, +0.162, +0.091 ns | +0.209, +0.130, +0.031 ns |
@@ -61,7 +61,7 @@ run *ci-1*) and 34,372 placed instances by the command's count; die 2,606.88 x 1
 1,614.06 um, 49.3% of the core by the flow's count, standard-cell density 18.4%; 22 clock gates. Bench
 figures come from each run's bench check, which runs the RTL of that revision. Each run is described in
 `runs/` (`runs/clean-5.rst`, `runs/release-1.rst`, `runs/release-2.rst`, `runs/release-3.rst`,
-`runs/eco1-a.rst`, `runs/eco1-b.rst`, `runs/eco2-a.rst`).
+`runs/release-4.rst`, `runs/eco1-a.rst`, `runs/eco1-b.rst`, `runs/eco2-a.rst`).
 
 The first change reverses the packer's word and spill as they leave, not each group before the rotate:
 on the routed base the group reversal needed 394 cells and left the fill-pointer paths 0.501 ns (run
@@ -80,7 +80,7 @@ eco2`) and sign-off configurations; the hand-off views of both revisions (`make 
 flat timing, `doc/integration.rst`); the slack of the paths between the two clocks and the pin skew that it
 allows at each corner (`make crossing_slack`, *Integration notes*, section "Clocks", from run *release-3*);
 release 1.0's release run, uninterrupted at one commit (run *release-2*), and its whole rebuild on a replaced
-machine (run *release-3*).
+machine, again at the commit of its current documents (runs *release-3* and *release-4*).
 
 Open:
 - clock gating falls short of the specification's "throughout". The 22 gates clock 1,088 flop bits (the
@@ -133,8 +133,7 @@ patched tree (`make function`, `function_eco1`, `function_eco2`), the four-state
 (`scripts/xcheck.sh`), the count of gated and ungated flop bits on each revision (`make clock_gating`,
 `scripts/clock_gating.py`) with its test, synthesis, floorplan, power grid, global placement, scan stitching, repair and
 detailed placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) with its bad-input test,
-and `signoff run --early` on the placed database. It took 12.0 minutes on a clean clone of commit `ebf2409`, with an empty HOME (13.2 minutes at `da0f7e3`,
-while other runs shared the machine).
+and `signoff run --early` on the placed database. It took 6.5 minutes (391 s) on a clean clone of commit `fbd5725`, with an empty HOME.
 
 The whole build, outside CI:
 
@@ -159,6 +158,9 @@ stage 25), the first change 35 minutes after it (patch and change stage 10 minut
 change 1 hour 10 minutes after the first with its four repair rounds; each `signoff run` took 53 to 62 minutes,
 most of it DRC (52 to 61 minutes), and each `--release` run 16 to 21 minutes; the whole release run, 4 hours 40 minutes, with
 the three configurations side by side as their GDS was ready (`runs/release-2.rst`).
+On the machine of run *release-4* the same whole build took 1 hour 49 minutes: the base 34 minutes to its
+GDS, the late changes 14 and 26 minutes after it, each `signoff run` 22 to 23 minutes, nearly all of it DRC,
+and the three `--release` runs 9 minutes side by side (`runs/release-4.rst`).
 
 The hand-off views (GDS, abstract LEF, Liberty at each corner, netlist, SPEF at each corner, SDC of each
 mode, routed database) are built by `make views` into `build/views/`, and `make views_check` compares each
