@@ -324,8 +324,9 @@ min(*W*, 21) input bits a cycle for encode with three generators, where *W* is t
 completes a word holds the pipeline for one cycle while its second word leaves, and a reserved or
 interleave write block right behind it loses that cycle. Interleave write accepts at least 32 bits a
 cycle on average. Interleave read sends 32 bits a cycle, and sends the word that holds its last bit
-*R* + 8 cycles after it starts. The first data beat of a block is accepted once the tables that the
-block reads have delivered, up to five cycles after its header, and one more when a table command is
+*R* + 8 cycles after it starts, and one more when its last 32 bits complete a word and spill into the
+next. The first data beat of a block is accepted once the tables that the block reads have delivered,
+up to five cycles after its header, and one more when a table command is
 granted at that header. The header of a block that produces output is not accepted while an
 interleave read runs, or while output groups of a previous block of the other kind (scramble and
 encode, or puncture and extract/insert) are still in the pipeline, which costs at most a few cycles.

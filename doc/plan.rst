@@ -489,7 +489,8 @@ The read side fetches at least 32 bits in each read cycle, for all R in range:
 - For 16 <= R <= 32, one read cycle gives a column pair, 2R >= 32 bits.
 
 The drain buffer therefore sends 32 bits each cycle after its first group, and a read of R rows sends the
-word that holds its last bit R + 8 cycles after it starts. The write side, at 46.5 bits a cycle, needs no such argument.
+word that holds its last bit R + 8 cycles after it starts, and one more when its last 32 bits complete a
+word and spill into the next. The write side, at 46.5 bits a cycle, needs no such argument.
 
 An interleave read runs alongside the blocks that follow it. Write headers and their beats pass, which is the
 ping-pong order with both directions at 32 bits a cycle. A header of a block that produces output, and a

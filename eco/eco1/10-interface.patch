@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 8ba1541..f121c64 100644
+index e918751..b8bf7e1 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -148,7 +148,8 @@ A reset of one domain alone resets that domain only, with the following rules.
@@ -52,7 +52,7 @@ index 8ba1541..f121c64 100644
  
  Without back-pressure, the block accepts one data beat each cycle for puncture, extract/insert and
  reserved operations, *W* input bits a cycle for scramble and encode with one or two generators, and
-@@ -329,7 +340,8 @@ block reads have delivered, up to five cycles after its header, and one more whe
+@@ -330,7 +341,8 @@ up to five cycles after its header, and one more when a table command is
  granted at that header. The header of a block that produces output is not accepted while an
  interleave read runs, or while output groups of a previous block of the other kind (scramble and
  encode, or puncture and extract/insert) are still in the pipeline, which costs at most a few cycles.
@@ -62,7 +62,7 @@ index 8ba1541..f121c64 100644
  rate-1/2 encode takes at most 6,144/*W* + 8 cycles (200 at *W* = 32) from the header transfer to the
  transfer of the last output beat, both counted. Behind an interleave write the header can be
  transferred while the write's last beat still waits for the rows before it to be stored. The first
-@@ -399,9 +411,9 @@ honour ``s_axil_wstrb`` byte by byte. A write to a read-only register is ignored
+@@ -400,9 +412,9 @@ honour ``s_axil_wstrb`` byte by byte. A write to a read-only register is ignored
       - bits 5:0: shift-XOR window in bits (``WINDOW_BITS``); other bits zero
     * - 0x08
       - ``CONTROL``

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index f121c64..c097894 100644
+index b8bf7e1..ae27e6e 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -317,9 +317,10 @@ interleave read runs alongside the blocks that follow it:
@@ -16,7 +16,7 @@ index f121c64..c097894 100644
     * - back-to-back blocks without ``flush``
       - the second block's bits continue the first block's word
     * - a block after a flushed block
-@@ -416,10 +417,11 @@ honour ``s_axil_wstrb`` byte by byte. A write to a read-only register is ignored
+@@ -417,10 +418,11 @@ honour ``s_axil_wstrb`` byte by byte. A write to a read-only register is ignored
       - bit 0 ``MSB_FIRST``, the packing order (0 LSB-first, 1 MSB-first); other bits read zero
     * - 0x0C
       - ``STATUS``
@@ -31,7 +31,7 @@ index f121c64..c097894 100644
     * - 0x10
       - ``TABLE_SELECT``
       - RW
-@@ -450,6 +452,27 @@ or that ``TABLE_DATA0`` and ``TABLE_DATA1`` hold it. A command with neither bit
+@@ -451,6 +453,27 @@ or that ``TABLE_DATA0`` and ``TABLE_DATA1`` hold it. A command with neither bit
  While a command is in progress no other write is accepted; reads are, and a read of a ``TABLE_DATA``
  register during a read command returns the old or the new value.
  

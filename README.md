@@ -29,9 +29,10 @@ with an empty stage folder, in one uninterrupted `make -j3 -k signoff` followed 
 **SIGNOFF PASS** on each. Its routed databases are byte for byte those of run *release-3* (`runs/release-3.rst`,
 commit `6b9b182`), and those of the base and the first change also those of run *rebuild-1*, so its figures
 are those below, which runs *clean-5* (base) and *release-2* (`runs/release-2.rst`, commit `eec403f`, the
-late changes) gave first. The commit after `fbd5725` only records this run, in the README and `runs/`.
+late changes) gave first. The commits after `fbd5725` record this run, in the README and `runs/`, and
+correct documents; none changes RTL, constraints or flow.
 `signoff/pending` holds one row of the project's own, the clock gating miss below, which no check of
-`signoff` covers.
+`signoff` covers. The clock gating target is missed, so the block is not signed off.
 
 | target (specification) | base | first change (eco1) | changed revision (eco2) |
 |---|---|---|---|
