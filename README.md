@@ -101,7 +101,7 @@ Open:
   base's clock slew buffer net, 1,284 um away), so their data nets run about 1,200 um; the `STATUS` flop's data net
   caused the second slew miss of run *eco2-a*, which the second change's repair rounds mend. Placing new flops beside their
   logic on a nearby leaf is not done;
-- the repeated repair rounds run on the second change only; the first change was signed off without them;
+- the repeated repair rounds run on the second change only; the first change passed `signoff run` without them;
 - the kit's antenna deck (`antenna.drc`, which `signoff` does not run), run outside the flow on the GDS of the base
   (run *clean-5*) and of the changed revision (run *release-1*), both as run *release-2* rebuilt them, marks four sample-bus inputs (`smp_in[15]`, `[27]`, `[51]`, `[63]`): each
   runs about 107 um on Metal3 from its pin to a hold delay cell (`sg13g2_dlygate4sd3_1`) with no diode in
